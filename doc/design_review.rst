@@ -1,0 +1,147 @@
+BME design review
+=================
+
+The design review read the requirements and the plan before any design work and tried to break the
+plan with concrete cases: area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the hazards of the design itself. Each finding R1 to R10
+below shows its failing case, and the fix is now part of *BME design plan* and *BME interface*. A second
+review of the amended plan found S1 to S5.
+
+Tests are the bench runs named by their plusargs, or a step of the layout or synthesis. None of them
+has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A core reset in mid-row with the senders running on makes the fill take beat 20 of a strip as
+       beat 0 and row 9 of a block as row 0, and nothing in the data marks a boundary again.
+     - high
+     - Row-start markers on the reference and current ports and on a row's first seed. After a core
+       reset each input takes and drops beats until its marker.
+     - test=core_reset
+     - not yet run
+   * - R2
+     - When apb_rst_n is released after the core has raised a snapshot request, the APB side waits
+       for the request to fall and the core for the acknowledge, and the search stops for good.
+     - high
+     - The APB side answers the level of the request. Only the core waits for the acknowledge to fall
+       after its own reset, and the next block waits while the APB side is in reset.
+     - test=apb_reset
+     - not yet run
+   * - R3
+     - With one register copy, the snapshot of block n + 1 after a write of LAMBDA and PASSES lands
+       while block n is searched, so block n ends early or costs its later passes with the new lambda.
+       Waiting for block n to end instead costs about 30 cycles a block and breaks 510.
+     - high
+     - Two block-context entries, each with its own snapshot, seed count, predictor pair, Sc and Scc,
+       held from the block's start until its result is formed.
+     - test=registers, test=random
+     - not yet run
+   * - R4
+     - Clock gates that are open only while a pass reads leave its last reads in the lane and the fit
+       without a clock, so the compare sees the previous pass's costs, and the fill writes at a row
+       start reach unclocked SRAMs.
+     - high
+     - Gate enables travel with the data. A lane's gate stays open until its sums are final, a fit
+       unit's while either lane's data is in it, and a window's for each fill write.
+     - test=workload, test=backpressure, all runs on the netlists, and an assertion in the lane and
+       fit that no stage holds a pass's data while its gate is closed
+     - not yet run
+   * - R5
+     - A fit unit for each lane is 7,500 to 10,500 cells. Eight lanes then reach 106,000 to 130,000
+       cells, and fewer lanes cannot give 48 pairs in 510 cycles.
+     - high
+     - One pipelined fit unit serves two lanes in a 19-cycle turnaround. E uses u, which removes the
+       b Sc product, and each lane forms lambda R during its reads.
+     - the cell count of each unit at the first synthesis, and the block rate in test=workload
+     - not yet run
+   * - R6
+     - With d0 = 1 and d1 = 2 the seed (3, 13) into reference 0 gives the pair ((3, 13), (6, 24)),
+       and a later pass that moves reference 1 by dy = +1 puts every lane at mv1y = 25, outside the
+       range.
+     - medium
+     - A pass whose moving centre would leave the vertical range uses -dy. The dx = 0 lane is then
+       always valid, and a pass with no valid lane leaves the best unchanged.
+     - test=limits, test=directed
+     - not yet run
+   * - R7
+     - The host sends three blocks and stops, and STATUS reads at most 1 for good because status
+       travels only with a snapshot request.
+     - medium
+     - The core also raises a request whenever its completed count differs from the last one sent.
+     - test=status
+     - not yet run
+   * - R8
+     - The deepest one-cycle stages of the fit take about 670 to 700 ps in LVT and 850 to 880 ps in
+       RVT at SS, and a recovery that moves no cell cannot shift them into the spare turnaround cycle.
+     - medium
+     - The spare cycle is spent in the RTL before freeze on the deepest stage, and a trial that prefers
+       RVT must show 35% RVT with timing met.
+     - RVT trial before RTL freeze
+     - not yet run
+   * - R9
+     - With window 0 in the north row of macros, window 1 in the south and the parity select east of
+       the band, about 1,270 wires cross the band's east column on M6, about 90% of its tracks.
+     - medium
+     - A slot map in which each channel holds both row parities of its phases and one value of x[3],
+       with the parity select in the channel. About 890 and 640 wires then cross the east and west
+       columns.
+     - first global route, M6 usage over the macro band
+     - not yet run
+   * - R10
+     - A read for lane 0 at a centre mvx of -48 reaches into the slot that is being refilled, where a
+       read and a fill write can meet on one SRAM address and return undefined data.
+     - low
+     - The read enable of a bank whose column group lies outside the seven strips in use is held low.
+     - test=limits, with an assertion in the SRAM model that a read and a write do not meet on one
+       address
+     - not yet run
+   * - S1
+     - A core reset arrives after the reference port has taken the next row's marker but before the
+       other ports have. After the reset the fill starts one row later than the current buffer and the
+       seeder, and all later results mix rows.
+     - high
+     - Each marker carries a row id. The three streams hold their markers until all have one, and a
+       stream whose row is behind drops it. Results carry res_row_start and res_row_id.
+     - test=row_boundary_reset
+     - not yet run
+   * - S2
+     - When the seeds of block n + 1 are late, that block is neither active nor waiting as block n
+       ends. The fill then overwrites strip n + 1 with strip n + 9, and the block is searched on wrong
+       samples.
+     - high
+     - The fill counts blocks by their position in the row. Strip k may be written only once blocks 0
+       to k - 8 of the row have finished their reads.
+     - test=late_seeds
+     - not yet run
+   * - S3
+     - A LEF abstract with a blanket M7 obstruction also closes the third of the M7 tracks that the
+       chip keeps for its buses, and the chip's router cannot cross the block.
+     - high
+     - The abstract's M7 obstructions cover the block's two thirds and leave the reserved third open.
+     - a check of the abstract when it is written
+     - not yet run
+   * - S4
+     - A reset that asserts asynchronously drops ready or res_valid at any point in a cycle. A sender
+       can then see a transfer that the block did not take, or the reverse.
+     - medium
+     - Assertion and release of each reset are both synchronized, and the port gating uses the
+       synchronized reset.
+     - test=core_reset, test=apb_reset
+     - not yet run
+   * - S5
+     - After an APB reset while the core is idle, STATUS reads 0 for good, because the core's count
+       does not change and no request is raised.
+     - medium
+     - The core raises a request once after either domain leaves reset, and the APB reset level is
+       synchronized into core_clk for this.
+     - test=apb_reset
+     - not yet run

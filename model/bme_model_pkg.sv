@@ -309,7 +309,7 @@ package bme_model_pkg;
           end
         end
 
-        // Running best; the earlier pass keeps a tie
+        // Running best, where the earlier pass keeps a tie
         if (have_winner && (!have_best || winner.cost < best.cost)) begin
           best = winner;
           have_best = 1;

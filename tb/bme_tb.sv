@@ -22,7 +22,7 @@ module bme_tb;
   localparam int FIRST_TAKE_CYCLES = 16;
 
   // STATUS may trail the completed count by a handshake round trip that was already under
-  // way, a full one of its own and the read, about 150 ns; 250 ns leaves margin
+  // way, a full one of its own and the read, about 150 ns, so 250 ns leaves margin
   localparam realtime STATUS_LAG = 250.0;
 
   // A block's snapshot follows its first seed. The margin covers a write that completes
@@ -31,7 +31,7 @@ module bme_tb;
 
   // The seeder opens block k once block k-2 has freed its context entry, before its result
   // leaves. The snapshot then follows within two handshake round trips (about 86 ns each),
-  // the scale-factor division and the projection, about 205 ns; 300 ns leaves margin.
+  // the scale-factor division and the projection, about 205 ns, so 300 ns leaves margin.
   localparam realtime SNAPSHOT_LATENCY = 300.0;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -171,13 +171,11 @@ module bme_tb;
   int late_results;
   int late_delay;
   longint late_until;
-  bit row_reset_armed;
-  bit row_reset_request;
-  int row_reset_row;
-  bit row_reset_done;
-  int row_gate_row;
-  longint reference_marker_cycle;
+  int row_case;
+  bit row_case_met;
+  int row_gate_key;
   longint row_gate_until;
+  longint marker_cycle[3];
 
   function automatic void fail(string reason);
     if (!failed) begin
@@ -247,6 +245,7 @@ module bme_tb;
     if (!beat.marker)
       return;
     last_marker[stream] = beat.row;
+    marker_cycle[stream] = cycle;
     if (!await_marker[stream])
       return;
     await_marker[stream] = 0;
@@ -365,7 +364,7 @@ module bme_tb;
     if (seed_stream.beats.size() == 0)
       return 0;
     beat = seed_stream.beats[0];
-    if (!rows[beat.row].released || !row_end_allowed(beat))
+    if (!rows[beat.row].released || !row_gate_open(2, beat))
       return 0;
     if (!late_seeds || !beat.first)
       return 1;
@@ -386,16 +385,33 @@ module bme_tb;
     return cycle >= late_until;
   endfunction
 
-  // Row boundary: the last block of each row waits on the current-block and seed ports until
-  // 200 cycles after the reference port has taken the next row's marker, or for a while if
-  // it never does
-  function automatic bit row_end_allowed(beat_t beat);
-    if (!row_reset_armed || row_reset_done || beat.row + 1 >= rows.size() || beat.block != rows[beat.row].blocks - 1)
+  // Row boundaries. In the first case the current-block and seed ports hold back the last
+  // block of each row until 200 cycles after the reference port has taken the next row's
+  // marker. In the second the reference port holds back the last strip of each row until
+  // both others have taken theirs. A core reset then lands inside that window.
+  function automatic bit row_gate_open(int stream, beat_t beat);
+    bit last;
+    bit waiting;
+    longint since;
+    if (beat.row + 1 >= rows.size())
       return 1;
-    if (last_marker[0] > beat.row)
-      return cycle >= reference_marker_cycle + 200;
-    if (row_gate_row != beat.row) begin
-      row_gate_row = beat.row;
+    if (row_case == 1 && stream != 0) begin
+      last = beat.block == rows[beat.row].blocks - 1;
+      waiting = last_marker[0] <= beat.row;
+      since = marker_cycle[0];
+    end else if (row_case == 2 && stream == 0) begin
+      last = beat.block == rows[beat.row].strips() - 1;
+      waiting = last_marker[1] <= beat.row || last_marker[2] <= beat.row;
+      since = marker_cycle[1] > marker_cycle[2] ? marker_cycle[1] : marker_cycle[2];
+    end else begin
+      return 1;
+    end
+    if (!last)
+      return 1;
+    if (!waiting)
+      return cycle >= since + 200;
+    if (row_gate_key != 100 * stream + beat.row) begin
+      row_gate_key = 100 * stream + beat.row;
       row_gate_until = cycle + 3000;
     end
     return cycle >= row_gate_until;
@@ -433,13 +449,6 @@ module bme_tb;
     if (reference_taken) begin
       beat = reference_stream.beats.pop_front();
       note_marker(0, beat);
-      if (beat.marker)
-        reference_marker_cycle = cycle;
-      if (beat.marker && row_reset_armed && !row_reset_done && beat.row >= 2 && last_marker[1] < beat.row
-          && last_marker[2] < beat.row) begin
-        row_reset_request = 1;
-        row_reset_row = beat.row;
-      end
     end
     if (current_taken) begin
       beat = current_stream.beats.pop_front();
@@ -455,6 +464,15 @@ module bme_tb;
     end
     if (result_taken)
       check_result();
+
+    if (row_case == 1)
+      row_case_met = expect_known && last_marker[0] > last_marker[1] && last_marker[0] > last_marker[2]
+                     && last_marker[0] >= 1 && last_marker[0] + 1 < rows.size();
+    else if (row_case == 2)
+      row_case_met = expect_known && last_marker[0] >= 0 && last_marker[1] > last_marker[0]
+                     && last_marker[2] > last_marker[0] && last_marker[0] + 2 < rows.size();
+    else
+      row_case_met = 0;
 
     if (core_rst_n === 1'b1) begin
       if (core_low_edges > 0)
@@ -477,7 +495,8 @@ module bme_tb;
     if (core_low_edges >= RESET_SETTLE_EDGES) begin
       senders_on = 1;
       if (ref_ready_seen !== 1'b0 || cur_ready_seen !== 1'b0 || seed_ready_seen !== 1'b0)
-        fail($sformatf("ready high in core reset: ref %b cur %b seed %b", ref_ready_seen, cur_ready_seen, seed_ready_seen));
+        fail($sformatf("ready high in core reset: ref %b cur %b seed %b", ref_ready_seen, cur_ready_seen,
+                       seed_ready_seen));
       if (res_valid_seen !== 1'b0)
         fail($sformatf("res_valid %b in core reset", res_valid_seen));
     end
@@ -492,7 +511,8 @@ module bme_tb;
 
     // Reference sender
     holding = ref_valid === 1'b1 && !reference_taken;
-    if (reference_stream.offer(holding, senders_on)) begin
+    if (reference_stream.offer(holding, senders_on && reference_stream.beats.size() > 0
+                               && row_gate_open(0, reference_stream.beats[0]))) begin
       if (!holding) begin
         beat = reference_stream.beats[0];
         ref_data = beat.data;
@@ -508,7 +528,7 @@ module bme_tb;
     // Current-block sender
     holding = cur_valid === 1'b1 && !current_taken;
     if (current_stream.offer(holding, senders_on && current_stream.beats.size() > 0
-                             && row_end_allowed(current_stream.beats[0]))) begin
+                             && row_gate_open(1, current_stream.beats[0]))) begin
       if (!holding) begin
         beat = current_stream.beats[0];
         cur_data = beat.data[127:0];
@@ -856,7 +876,7 @@ module bme_tb;
     apb_wait();
     if (apb_read_data != 32'(results_checked))
       fail($sformatf("STATUS %0d once traffic stopped, expected %0d", apb_read_data, results_checked));
-    $display("STATUS %0d at %0t, %0t after the last result", apb_read_data, $realtime, $realtime - last_result_time);
+    $display("STATUS %0d read %0.0f ns after the last result", apb_read_data, $realtime - last_result_time);
     apb_program_done = 1;
   endtask
 
@@ -887,19 +907,19 @@ module bme_tb;
     apb_push(APB_READ, ADDRESS_LAMBDA, 0);
   endtask
 
-  task automatic row_boundary_reset();
-    row_reset_armed = 1;
-    while (!row_reset_done) begin
-      wait (row_reset_request);
+  task automatic row_boundary_resets();
+    for (int c = 1; c <= 2; c++) begin
+      row_case = c;
+      wait (row_case_met);
       repeat ($urandom_range(150)) @(posedge core_clk);
-      if (last_marker[1] < row_reset_row && last_marker[2] < row_reset_row && row_reset_row + 2 < rows.size()) begin
-        $display("core reset with the reference port in row %0d and the others in row %0d and %0d",
-                 row_reset_row, last_marker[1], last_marker[2]);
-        row_reset_done = 1;
-        core_reset_pulse(random_between(45, 80));
-      end
-      row_reset_request = 0;
+      if (!row_case_met)
+        fail($sformatf("row boundary case %0d ended before the core reset", c));
+      $display("core reset with markers of rows %0d %0d %0d taken", last_marker[0], last_marker[1], last_marker[2]);
+      core_reset_pulse(random_between(45, 80));
+      row_case = 0;
+      wait (expect_known);
     end
+    row_case = 3;
   endtask
 
   // Back-pressure that changes every few hundred cycles
@@ -914,7 +934,11 @@ module bme_tb;
       seed_stream.valid_percent = choices[$urandom_range(3)];
       seed_stream.longest_gap = gaps[$urandom_range(2)];
       result_ready_percent = choices[$urandom_range(3)];
-      result_longest_stall = $urandom_range(1) == 1 ? 120 : 8;
+      case ($urandom_range(2))
+        0: result_longest_stall = 8;
+        1: result_longest_stall = 120;
+        default: result_longest_stall = 1200;
+      endcase
       repeat (random_between(100, 400)) @(posedge core_clk);
     end
   endtask
@@ -962,6 +986,7 @@ module bme_tb;
     apb_pwrite = 0;
     apb_paddr = 0;
     apb_pwdata = 0;
+    // The status run keeps scan_mode high, where the reset synchronizers are bypassed
     scan_en = 0;
     scan_mode = 0;
     scan_in = 0;
@@ -980,11 +1005,9 @@ module bme_tb;
     first_seeds_taken = 0;
     late_seeds = 0;
     late_block = -1;
-    row_reset_armed = 0;
-    row_reset_request = 0;
-    row_reset_done = 0;
-    row_gate_row = -1;
-    reference_marker_cycle = 0;
+    row_case = 0;
+    row_case_met = 0;
+    row_gate_key = -1;
     apb_reset_active = 1;
     apb_assert_time = 0;
     apb_reset_start.push_back(0);
@@ -1054,7 +1077,7 @@ module bme_tb;
         most = 3;
       end
       "row_reset": begin
-        row_count = 6;
+        row_count = 8;
         fewest = 2;
         most = 2;
       end
@@ -1078,6 +1101,7 @@ module bme_tb;
         edge_vectors = 1;
       end
       "status": begin
+        scan_mode = 1;
         row_count = 1;
         fewest = 3;
         most = 3;
@@ -1097,7 +1121,7 @@ module bme_tb;
     foreach (rows[r])
       rows[r].push_beats(reference_stream.beats, current_stream.beats, seed_stream.beats);
 
-    // Both resets from the start, released at a core edge; the APB one later in apb_reset
+    // Both resets from the start. The APB reset is released later in the apb_reset run.
     run_clocks();
     #(5 * APB_PERIOD);
     @(posedge core_clk);
@@ -1123,7 +1147,7 @@ module bme_tb;
       case (test)
         "backpressure": vary_pressure();
         "core_reset": mid_row_resets();
-        "row_reset": row_boundary_reset();
+        "row_reset": row_boundary_resets();
         default: ;
       endcase
     join_none
@@ -1133,8 +1157,8 @@ module bme_tb;
     traffic_done = 1;
     wait (apb_program_done);
 
-    if (test == "row_reset" && !row_reset_done)
-      fail("the reference port never took a row marker ahead of the other ports");
+    if (test == "row_reset" && row_case != 3)
+      fail("the row boundary cases were not reached");
     if (reference_stream.beats.size() != 0 || current_stream.beats.size() != 0 || seed_stream.beats.size() != 0)
       fail($sformatf("beats left unsent: ref %0d cur %0d seed %0d", reference_stream.beats.size(),
                      current_stream.beats.size(), seed_stream.beats.size()));

@@ -57,10 +57,8 @@ module bme_block_ctx (
 
   // Entries
   logic [23:0]  lambda    [2];
-  logic [6:0]   d0        [2];
-  logic [6:0]   d1        [2];
   logic [3:0]   passes    [2];
-  logic [255:0] pairs     [2];
+  logic [25:0]  pairs     [2][4];
   logic [2:0]   seeds     [2];
   logic         row_start [2];
   logic [3:0]   row_id    [2];
@@ -77,13 +75,12 @@ module bme_block_ctx (
   logic         ack_sync;
   logic         apb_in_reset;
   logic         apb_in_reset_q;
-  logic         resend;
+  logic         status_dirty;
   logic         asked_snapshot;
   logic         want_snapshot;
   logic         raise;
   logic         take;
   logic [15:0]  completed;
-  logic [15:0]  last_sent;
 
   // Crossings from the APB side
   bme_sync u_ack_sync (
@@ -100,7 +97,7 @@ module bme_block_ctx (
 
   // Snapshot and status handshake
   assign want_snapshot = open_req & ~opened[open_entry];
-  assign raise         = handshake == IDLE && (want_snapshot || resend || completed != last_sent);
+  assign raise         = handshake == IDLE && (want_snapshot || status_dirty);
   assign take          = handshake == REQUEST && ack_sync && asked_snapshot;
 
   always_ff @(posedge clk) begin
@@ -108,7 +105,6 @@ module bme_block_ctx (
       handshake      <= WAIT_ACK_LOW;
       snap_req       <= 1'b0;
       asked_snapshot <= 1'b0;
-      last_sent      <= 16'd0;
     end else begin
       case (handshake)
         WAIT_ACK_LOW:
@@ -124,25 +120,25 @@ module bme_block_ctx (
           if (ack_sync) begin
             handshake <= WAIT_ACK_LOW;
             snap_req  <= 1'b0;
-            last_sent <= status_hold;
           end
       endcase
     end
   end
 
-  // The status word has no reset and changes only while the request is low, so the APB side always copies a settled value
+  // The status word has no reset and changes only as the request rises, so the APB side, which
+  // copies it two synchronizer stages later, always takes a settled value
   always_ff @(posedge clk) begin
     if (raise)
       status_hold <= completed;
   end
 
-  // STATUS is sent again after either side leaves reset
+  // A status update is due after every result and after either side leaves reset
   always_ff @(posedge clk) begin
     apb_in_reset_q <= apb_in_reset;
     if (rst)
-      resend <= 1'b1;
+      status_dirty <= 1'b1;
     else
-      resend <= apb_in_reset_q & ~apb_in_reset | resend & ~raise;
+      status_dirty <= res_done | apb_in_reset_q & ~apb_in_reset | status_dirty & ~raise;
   end
 
   always_ff @(posedge clk) begin
@@ -164,16 +160,23 @@ module bme_block_ctx (
     end
   end
 
+  // The seeder needs the distances only while its entry is open, so one copy serves both entries
+  always_ff @(posedge clk) begin
+    if (take) begin
+      snap_d0 <= hold_d0;
+      snap_d1 <= hold_d1;
+    end
+  end
+
+  // Pairs are clamped to mvx -48..48 and mvy -24..24, so they are kept in 7 and 6 bits
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (take && open_entry == e[0]) begin
         lambda[e] <= hold_lambda;
-        d0[e]     <= hold_d0;
-        d1[e]     <= hold_d1;
         passes[e] <= hold_passes;
       end
       if (pair_we && open_entry == e[0])
-        pairs[e][64*pair_idx +: 64] <= pair;
+        pairs[e][pair_idx] <= {pair[53:48], pair[38:32], pair[21:16], pair[6:0]};
       if (close && open_entry == e[0]) begin
         seeds[e]     <= close_seeds;
         row_start[e] <= close_row_start;
@@ -187,8 +190,6 @@ module bme_block_ctx (
   end
 
   assign snap_lambda = lambda[open_entry];
-  assign snap_d0     = d0[open_entry];
-  assign snap_d1     = d1[open_entry];
   assign snap_passes = passes[open_entry];
 
   // Entry state
@@ -227,7 +228,12 @@ module bme_block_ctx (
   assign blk_lambda    = lambda[read_entry];
   assign blk_passes    = passes[read_entry];
   assign blk_seeds     = seeds[read_entry];
-  assign blk_pairs     = pairs[read_entry];
+  for (genvar i = 0; i < 4; i++) begin : g_pair
+    assign blk_pairs[64*i +: 16]      = 16'(signed'(pairs[read_entry][i][6:0]));
+    assign blk_pairs[64*i + 16 +: 16] = 16'(signed'(pairs[read_entry][i][12:7]));
+    assign blk_pairs[64*i + 32 +: 16] = 16'(signed'(pairs[read_entry][i][19:13]));
+    assign blk_pairs[64*i + 48 +: 16] = 16'(signed'(pairs[read_entry][i][25:20]));
+  end
   assign blk_row_start = row_start[read_entry];
   assign blk_row_id    = row_id[read_entry];
   assign blk_sc        = sc[read_entry];
@@ -238,6 +244,9 @@ module bme_block_ctx (
     if (!rst) begin
       assert (!(pair_we || close) || opened[open_entry] && !closed[open_entry])
         else $error("bme_block_ctx: pair or close without an open entry");
+      assert (!pair_we || pair == {16'(signed'(pair[53:48])), 16'(signed'(pair[38:32])),
+                                   16'(signed'(pair[21:16])), 16'(signed'(pair[6:0]))})
+        else $error("bme_block_ctx: pair outside the vector range");
       assert (!load_done || !loaded[load_entry])
         else $error("bme_block_ctx: load into a loaded entry");
       assert (!(|blk_release) || blk_release == (2'b01 << read_entry) && blk_ready)

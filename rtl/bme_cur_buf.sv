@@ -52,6 +52,10 @@ module bme_cur_buf (
   logic         pop;
   logic [63:0]  write_data;
 
+  logic         word_valid;
+  logic         word_first;
+  logic         word_last;
+  logic [63:0]  word_data;
   logic         sum_valid;
   logic         sum_first;
   logic         sum_last;
@@ -113,15 +117,11 @@ module bme_cur_buf (
 
   assign align_hold = state == ALIGN;
 
-  // A row start restarts the block at its top row, so a block cut short by a sender is overwritten
   always_ff @(posedge clk) begin
     if (rst) begin
       row       <= 4'd0;
       word      <= 1'b0;
       load_half <= 1'b0;
-    end else if (state == ALIGN && align_go) begin
-      row  <= 4'd0;
-      word <= 1'b0;
     end else if (write) begin
       word <= ~word;
       if (word)
@@ -153,29 +153,35 @@ module bme_cur_buf (
     .wr_data (write_data)
   );
 
-  // Squares and sum of the written word
+  // Squares and sum of each written word
   always_ff @(posedge clk) begin
     if (rst) begin
-      sum_valid <= 1'b0;
-      sum_first <= 1'b0;
-      sum_last  <= 1'b0;
+      word_valid <= 1'b0;
+      sum_valid  <= 1'b0;
     end else begin
-      sum_valid <= write;
-      sum_first <= write && row == 4'd0 && !word;
-      sum_last  <= block_end;
+      word_valid <= write;
+      sum_valid  <= word_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    word_data  <= write_data;
+    word_first <= row == 4'd0 && !word;
+    word_last  <= block_end;
+    sum_first  <= word_first;
+    sum_last   <= word_last;
   end
 
   always_comb begin
     word_sum = 11'd0;
     for (int i = 0; i < 8; i++)
-      word_sum = word_sum + 11'(write_data[8*i +: 8]);
+      word_sum = word_sum + 11'(word_data[8*i +: 8]);
   end
 
   always_ff @(posedge clk) begin
     sample_sum <= word_sum;
     for (int i = 0; i < 8; i++)
-      square[i] <= 16'(write_data[8*i +: 8]) * 16'(write_data[8*i +: 8]);
+      square[i] <= 16'(word_data[8*i +: 8]) * 16'(word_data[8*i +: 8]);
   end
 
   always_comb begin
@@ -184,7 +190,7 @@ module bme_cur_buf (
       square_sum = square_sum + 19'(square[i]);
   end
 
-  // Block sums, handed over one cycle after the last word's
+  // Block sums
   always_ff @(posedge clk) begin
     if (sum_valid) begin
       load_sc  <= (sum_first ? 16'd0 : load_sc) + 16'(sample_sum);

@@ -37,8 +37,8 @@ module bme_ref_fill (
   state_t       state;
   logic         new_row;
   logic [5:0]   beat;
-  logic [8:0]   strip;
-  logic [8:0]   blocks_done;
+  logic [2:0]   slot;
+  logic signed [3:0] credit;
   logic         wr_last;
 
   logic         head_valid;
@@ -67,10 +67,6 @@ module bme_ref_fill (
 
   assign head_marker = head[256];
   assign head_id     = head[260:257];
-
-  // Fill rule
-  assign strip_free = {1'b0, blocks_done} + 10'd7 >= {1'b0, strip};
-  assign row_free   = {1'b0, blocks_done} + 10'd6 >= {1'b0, strip};
 
   assign row_open = head_valid & head_marker & ~new_row;
   assign write    = state == RUN && head_valid && !row_open && (new_row ? row_free : strip_free);
@@ -108,22 +104,40 @@ module bme_ref_fill (
   assign align_hold = state == ALIGN;
   assign align_id   = head_id;
 
-  // Strip and beat position
+  // Beat, slot and row
   always_ff @(posedge clk) begin
     if (rst) begin
       beat         <= 6'd0;
-      strip        <= 9'd0;
+      slot         <= 3'd0;
       fill_row_tgl <= 1'b0;
     end else if (write) begin
-      beat <= new_row ? 6'd1 : beat + 6'd1;
+      beat <= beat + 6'd1;
       if (new_row) begin
-        strip        <= 9'd0;
+        slot         <= 3'd0;
         fill_row_tgl <= ~fill_row_tgl;
       end else if (beat == 6'd63) begin
-        strip <= strip + 9'd1;
+        slot <= slot + 3'd1;
       end
     end
   end
+
+  // The fill rule is kept as one count, credit = finished blocks of the row + 7 - strips taken. A strip
+  // may be written while the count is not negative, and a new row's first strip once it is above zero.
+  // It stays within -1 to 7, because a block can finish only after its seven strips were taken.
+  always_ff @(posedge clk) begin
+    if (rst || write && new_row)
+      credit <= 4'sd7;
+    else
+      credit <= credit + $signed({3'd0, blk_done}) - $signed({3'd0, write && beat == 6'd63});
+  end
+
+  assign strip_free = !credit[3];
+  assign row_free   = !credit[3] && credit != 4'sd0;
+
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (credit >= -4'sd1)
+        else $error("bme_ref_fill: fill rule count out of range");
 
   // Window write
   always_ff @(posedge clk) begin
@@ -131,20 +145,21 @@ module bme_ref_fill (
       wr_en   <= 2'b00;
       wr_last <= 1'b0;
     end else begin
-      wr_en[0] <= write && !(beat[5] && !new_row);
-      wr_en[1] <= write && beat[5] && !new_row;
-      wr_last  <= write && beat == 6'd63 && !new_row;
+      wr_en[0] <= write && !beat[5];
+      wr_en[1] <= write && beat[5];
+      wr_last  <= write && beat == 6'd63;
     end
   end
 
   // Address and data need no enable, because the SRAMs take them only with wr_en
   always_ff @(posedge clk) begin
-    wr_slot <= new_row ? 3'd0 : strip[2:0];
-    wr_r    <= new_row ? 5'd0 : beat[4:0];
+    wr_slot <= new_row ? 3'd0 : slot;
+    wr_r    <= beat[4:0];
     wr_data <= head[255:0];
   end
 
-  // A strip counts once its last beat is in the SRAM, so a block that starts on the count reads only written rows
+  // A strip counts once its last beat is in the SRAM, so that a block started on the count reads
+  // only written rows
   always_ff @(posedge clk) begin
     if (rst)
       fill_strips <= 9'd0;
@@ -152,16 +167,6 @@ module bme_ref_fill (
       fill_strips <= 9'd0;
     else if (wr_last)
       fill_strips <= fill_strips + 9'd1;
-  end
-
-  // Blocks that finished their reads in this row
-  always_ff @(posedge clk) begin
-    if (rst)
-      blocks_done <= 9'd0;
-    else if (write && new_row)
-      blocks_done <= 9'd0;
-    else if (blk_done)
-      blocks_done <= blocks_done + 9'd1;
   end
 
 endmodule

@@ -23,10 +23,20 @@ module fakeregfile_128x64 (
     if (wen_in)
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
 
-  // The macro gives no defined result when a read and a write meet on one address at one edge
-  always @(posedge rclk)
-    if (ren_in === 1'b1 && wen_in === 1'b1)
+  // The macro gives no defined result when a read and a write meet on one address at one edge. The
+  // check starts at the fifth read clock, because the pins carry power-up values until the logic
+  // driving them has been reset.
+  integer read_edges;
+
+  initial
+    read_edges = 0;
+
+  always @(posedge rclk) begin
+    if (read_edges < 4)
+      read_edges <= read_edges + 1;
+    else if (ren_in === 1'b1 && wen_in === 1'b1)
       assert (raddr_in != waddr_in)
         else $error("fakeregfile_128x64: read and write meet at address %0d", raddr_in);
+  end
 
 endmodule

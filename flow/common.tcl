@@ -1,0 +1,67 @@
+# Shared set-up for every layout stage
+source flow/settings.tcl
+set_thread_count $thread_count
+
+proc read_libraries {} {
+    global tech_lef cell_lefs sram_lefs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $sram_lefs] { read_lef $lef }
+    read_slow_liberty
+}
+
+proc read_slow_liberty {} {
+    global lib_dir vt_names sram_masters
+    foreach vt $vt_names {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+        }
+    }
+    foreach name $sram_masters { read_liberty $lib_dir/$name.lib }
+}
+
+proc read_constraints {} {
+    global func_sdc platform_dir
+    read_sdc $func_sdc
+    source $platform_dir/setRC.tcl
+}
+
+# Resume from the database of an earlier stage
+proc open_stage {name} {
+    global build_dir
+    read_slow_liberty
+    read_db $build_dir/$name.odb
+    read_constraints
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+}
+
+# Pins by interface and edge
+proc constrain_pins {} {
+    foreach {edge patterns} {
+        left {ref_* cur_*}
+        top {seed_*}
+        right {res_*}
+        bottom {apb_* scan_* core_clk apb_clk core_rst_n apb_rst_n}
+    } {
+        set names {}
+        foreach pattern $patterns { lappend names {*}[lmap port [get_ports $pattern] { get_name $port }] }
+        set_io_pin_constraint -region $edge:* -pin_names $names
+    }
+}
+
+# West and east edges, in um, of the SRAM column that holds a slot of the map
+proc sram_column {column} {
+    global sram_slots
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach slot $sram_slots {
+        lassign $slot slot_column row window bank
+        if {$slot_column != $column} continue
+        set name [expr {$window eq "cur" ? "u_cur_buf.u_sram.u_macro" : "u_window$window.g_bank\\\[$bank\\\].u_sram.u_macro"}]
+        set box [[$block findInst $name] getBBox]
+        return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+}

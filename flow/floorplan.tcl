@@ -1,0 +1,111 @@
+# Floorplan: outline, macros, keep-outs, reserved M7 tracks, pins and taps
+source flow/common.tcl
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design_top
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Outline
+# Flops are counted at the size of their scan twins, which replace them in the next stage.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+if {[llength $frozen_core_size]} {
+    lassign $frozen_core_size core_width core_height
+} else {
+    set core_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
+    set core_width [expr {$core_aspect * $core_height}]
+}
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macros
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { dict set macros [string map {\\ ""} [$inst getName]] $inst }
+}
+set macro_width [expr {[[$db findMaster fakeregfile_128x64] getWidth] / double($dbu)}]
+set macro_height [expr {[[$db findMaster fakeregfile_128x64] getHeight] / double($dbu)}]
+set stack_gap [expr {($core_height - 3 * $macro_height) / 4}]
+if {$stack_gap < $macro_stack_gap_min} {
+    error "core height $core_height um leaves $stack_gap um between SRAM rows, less than $macro_stack_gap_min"
+}
+set placed {}
+foreach slot $sram_slots {
+    lassign $slot column row window bank
+    if {$window eq "cur"} {
+        set name u_cur_buf.u_sram.u_macro
+    } else {
+        set name "u_window$window.g_bank\[$bank\].u_sram.u_macro"
+    }
+    if {![dict exists $macros $name]} { error "no SRAM instance $name in the netlist" }
+    set pair [expr {($column - 1) / 2}]
+    set x [expr {$core_margin + ($pair + 1) * $channel_width + 2 * $pair * $macro_width}]
+    set x [expr {round($x / $site_width) * $site_width + ($column - 1) % 2 * $macro_width}]
+    set y [expr {$core_margin + $core_height - ($row + 1) * ($stack_gap + $macro_height)}]
+    # The SRAM pins sit on the M4 tracks only when the origin is on a multiple of 0.048 um.
+    set y [expr {round($y / 0.048) * 0.048}]
+    set orient [expr {$column % 2 ? "R0" : "MY"}]
+    set inst [dict get $macros $name]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    lappend placed $name
+}
+if {[llength $placed] != [dict size $macros]} {
+    error "[expr {[dict size $macros] - [llength $placed]}] SRAMs have no slot"
+}
+
+set macro_band_east [expr {$core_margin + 3 * $channel_width + 6 * $macro_width}]
+puts [format "Macro band: west edge to %.2f um, channel width %.2f um, rows %.2f um apart" \
+    $macro_band_east $channel_width $stack_gap]
+
+# Tie cells
+# Each tied pin, such as the SRAM write masks, gets its own tie cell next to it.
+repair_tie_fanout
+
+# Reserved M7 tracks
+# Routing blockages cover the first third of every period across the full height. The block's own M7
+# straps and signals use the other two thirds.
+set m7 [[$db getTech] findLayer M7]
+set period [expr {$m7_period_tracks * $m7_pitch}]
+set reserved [expr {$m7_reserved_tracks * $m7_pitch}]
+for {set x 0.0} {$x < $die_width} {set x [expr {$x + $period}]} {
+    set x_end [expr {min($x + $reserved, $die_width)}]
+    odb::dbObstruction_create $block $m7 [expr {round($x * $dbu)}] 0 [expr {round($x_end * $dbu)}] \
+        [expr {round($die_height * $dbu)}]
+}
+
+# Pins
+constrain_pins
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+save_stage floorplan

@@ -1,0 +1,78 @@
+# Layout settings for bme, by stage. Lengths in um.
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set vt_names {RVT LVT SLVT}
+set cell_lefs [lmap tag $vt_tags { file join $platform_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+set sram_masters {fakeregfile_128x64 fakeregfile_64x64}
+set sram_lefs [lmap name $sram_masters { file join $platform_dir lef $name.lef }]
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# Run
+set design_top bme
+set build_dir $::env(BUILD_DIR)
+set thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
+set func_sdc constraints/func.sdc
+set scan_enable_free 1
+
+# Floorplan
+set core_utilization 0.63
+set core_aspect 1.5
+set core_margin 1.08
+# Empty until RTL freeze, then the frozen core as {width height}
+set frozen_core_size {}
+set macro_halo 1.08
+set channel_width 10.8
+set macro_stack_gap_min 4.32
+
+# SRAM slots
+# Three rows of six columns at the west. Columns pair back to back (R0 has its pins on the west edge, MY on
+# the east), so every pin edge faces a channel. Each channel holds both row parities of its column phases,
+# facing each other across it. Slots are {column row window bank}, row 0 at the north, bank 4*parity+phase.
+set sram_slots {
+    {1 0 1 2} {1 1 1 6}
+    {2 0 0 0} {2 1 0 2} {2 2 1 0}
+    {3 0 0 4} {3 1 0 6} {3 2 1 4}
+    {4 0 0 1} {4 1 0 3} {4 2 1 1}
+    {5 0 0 5} {5 1 0 7} {5 2 1 5}
+    {6 0 1 3} {6 1 1 7} {6 2 cur 0}
+}
+
+# Reserved M7 tracks for the encoder-core buses, one third of every period
+set m7_pitch 0.064
+set m7_period_tracks 192
+set m7_reserved_tracks 64
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_strap_width 0.544
+set m6_m7_cut_pitch 0.078
+
+# Scan
+# The reset synchronizers stay plain flops. Chains 0 to 14 shift on core_clk and chain 15 on apb_clk.
+set scan_exclude {u_core_rst_sync.* u_apb_rst_sync.*}
+set scan_domains {core_clk {0 14} apb_clk {15 15}}
+
+# Placement
+# Repair and timing keep to the cells that synthesis may use.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*}
+set place_density 0.62
+# Density cap in percent over the two channels between SRAM pairs, for their window logic and hold buffers
+set inner_channel_density 50
+set signal_layers M2-M7
+set clock_layers M4-M7

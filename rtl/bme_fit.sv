@@ -317,17 +317,18 @@ module bme_fit (
   assign done = lane_a_stage[9];
 
   // Lane sums stability
-  // Each lane's sums are read again in stages 2, 7 and 9, so they must hold from start until done.
+  // Each lane's sums are read again in stages 2, 7 and 9, so they must hold from start until done. The
+  // comparison is by identity because an invalid lane's sums stay unknown until it first takes a pass.
   always_ff @(posedge clk) begin
     if (!rst) begin
       if (|lane_a_stage[8:1]) begin
-        lane_a_held : assert ({a_sp, a_spp, a_spc, a_lam_r, a_valid} == $past({a_sp, a_spp, a_spc, a_lam_r, a_valid}));
+        lane_a_held : assert ({a_sp, a_spp, a_spc, a_lam_r, a_valid} === $past({a_sp, a_spp, a_spc, a_lam_r, a_valid}));
       end
       if (|lane_a_stage[9:2]) begin
-        lane_b_held : assert ({b_sp, b_spp, b_spc, b_lam_r, b_valid} == $past({b_sp, b_spp, b_spc, b_lam_r, b_valid}));
+        lane_b_held : assert ({b_sp, b_spp, b_spc, b_lam_r, b_valid} === $past({b_sp, b_spp, b_spc, b_lam_r, b_valid}));
       end
       if (|lane_a_stage) begin
-        block_sums_held : assert ({sc, scc} == $past({sc, scc}));
+        block_sums_held : assert ({sc, scc} === $past({sc, scc}));
       end
     end
   end

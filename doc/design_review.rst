@@ -7,12 +7,14 @@ and corners, the clock and power plans, and the hazards of the design itself. Ea
 below shows its failing case, and the fix is now part of *BME design plan* and *BME interface*. A second
 review of the amended plan found S1 to S5.
 
-Tests are the bench runs named by their plusargs, or a step of the layout or synthesis. None of them
-has run yet.
+Tests are the bench runs named by their plusarg, or a step of synthesis or layout. Every bench run
+named below passes on the RTL, in Verilator and in the four-state simulator (all 11 runs of the
+testbench). The runs on the netlists, the RVT trial, the first full route and the check of the
+abstract have not been run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 29 8 30 18 10
+   :widths: 5 27 8 26 17 17
 
    * - Id
      - Failing case
@@ -27,7 +29,7 @@ has run yet.
      - Row-start markers on the reference and current ports and on a row's first seed. After a core
        reset each input takes and drops beats until its marker.
      - test=core_reset
-     - not yet run
+     - passed
    * - R2
      - When apb_rst_n is released after the core has raised a snapshot request, the APB side waits
        for the request to fall and the core for the acknowledge, and the search stops for good.
@@ -35,7 +37,7 @@ has run yet.
      - The APB side answers the level of the request. Only the core waits for the acknowledge to fall
        after its own reset, and the next block waits while the APB side is in reset.
      - test=apb_reset
-     - not yet run
+     - passed
    * - R3
      - With one register copy, the snapshot of block n + 1 after a write of LAMBDA and PASSES lands
        while block n is searched, so block n ends early or costs its later passes with the new lambda.
@@ -44,7 +46,7 @@ has run yet.
      - Two block-context entries, each with its own snapshot, seed count, predictor pair, Sc and Scc,
        held from the block's start until its result is formed.
      - test=registers, test=random
-     - not yet run
+     - passed
    * - R4
      - Clock gates that are open only while a pass reads leave its last reads in the lane and the fit
        without a clock, so the compare sees the previous pass's costs, and the fill writes at a row
@@ -54,7 +56,7 @@ has run yet.
        unit's while either lane's data is in it, and a window's for each fill write.
      - test=workload, test=backpressure, all runs on the netlists, and an assertion in the lane and
        fit that no stage holds a pass's data while its gate is closed
-     - not yet run
+     - passed on the RTL, not yet run on the netlists
    * - R5
      - A fit unit for each lane is 7,500 to 10,500 cells. Eight lanes then reach 106,000 to 130,000
        cells, and fewer lanes cannot give 48 pairs in 510 cycles.
@@ -62,7 +64,9 @@ has run yet.
      - One pipelined fit unit serves two lanes in a 19-cycle turnaround. E uses u, which removes the
        b Sc product, and each lane forms lambda R during its reads.
      - the cell count of each unit at the first synthesis, and the block rate in test=workload
-     - not yet run
+     - The first synthesis gave 66,603 cells, 27,405 of them in the four fit units. A fit unit
+       synthesized alone takes 7,300 to 7,700 cells, against 4,500 planned. test=workload measures
+       492 cycles.
    * - R6
      - With d0 = 1 and d1 = 2 the seed (3, 13) into reference 0 gives the pair ((3, 13), (6, 24)),
        and a later pass that moves reference 1 by dy = +1 puts every lane at mv1y = 25, outside the
@@ -70,15 +74,15 @@ has run yet.
      - medium
      - A pass whose moving centre would leave the vertical range uses -dy. The dx = 0 lane is then
        always valid, and a pass with no valid lane leaves the best unchanged.
-     - test=limits, test=directed
-     - not yet run
+     - test=range, test=directed
+     - passed
    * - R7
      - The host sends three blocks and stops, and STATUS reads at most 1 for good because status
        travels only with a snapshot request.
      - medium
      - The core also raises a request whenever its completed count differs from the last one sent.
      - test=status
-     - not yet run
+     - passed
    * - R8
      - The deepest one-cycle stages of the fit take about 670 to 700 ps in LVT and 850 to 880 ps in
        RVT at SS, and a recovery that moves no cell cannot shift them into the spare turnaround cycle.
@@ -93,17 +97,20 @@ has run yet.
      - medium
      - A slot map in which each channel holds both row parities of its phases and one value of x[3],
        with the parity select in the channel. About 890 and 640 wires then cross the east and west
-       columns.
-     - first global route, M6 usage over the macro band
-     - not yet run
+       columns (est.).
+     - global-route probe of the first placement, and M6 usage over the macro band in the first
+       full route
+     - The probe of the first placement overflows 92 tracks, 90 of them on M6 over the band. The
+       full route has not been run yet.
    * - R10
      - A read for lane 0 at a centre mvx of -48 reaches into the slot that is being refilled, where a
        read and a fill write can meet on one SRAM address and return undefined data.
      - low
-     - The read enable of a bank whose column group lies outside the seven strips in use is held low.
-     - test=limits, with an assertion in the SRAM model that a read and a write do not meet on one
+     - The read enable of a bank is held low when the column group that it would return lies in the
+       slot being refilled, (n + 7) mod 8 for block n.
+     - test=range, with an assertion in the SRAM model that a read and a write do not meet on one
        address
-     - not yet run
+     - passed
    * - S1
      - A core reset arrives after the reference port has taken the next row's marker but before the
        other ports have. After the reset the fill starts one row later than the current buffer and the
@@ -111,8 +118,8 @@ has run yet.
      - high
      - Each marker carries a row id. The three streams hold their markers until all have one, and a
        stream whose row is behind drops it. Results carry res_row_start and res_row_id.
-     - test=row_boundary_reset
-     - not yet run
+     - test=row_reset
+     - passed
    * - S2
      - When the seeds of block n + 1 are late, that block is neither active nor waiting as block n
        ends. The fill then overwrites strip n + 1 with strip n + 9, and the block is searched on wrong
@@ -121,7 +128,7 @@ has run yet.
      - The fill counts blocks by their position in the row. Strip k may be written only once blocks 0
        to k - 8 of the row have finished their reads.
      - test=late_seeds
-     - not yet run
+     - passed
    * - S3
      - A LEF abstract with a blanket M7 obstruction also closes the third of the M7 tracks that the
        chip keeps for its buses, and the chip's router cannot cross the block.
@@ -136,7 +143,7 @@ has run yet.
      - Assertion and release of each reset are both synchronized, and the port gating uses the
        synchronized reset.
      - test=core_reset, test=apb_reset
-     - not yet run
+     - passed
    * - S5
      - After an APB reset while the core is idle, STATUS reads 0 for good, because the core's count
        does not change and no request is raised.
@@ -144,4 +151,4 @@ has run yet.
      - The core raises a request once after either domain leaves reset, and the APB reset level is
        synchronized into core_clk for this.
      - test=apb_reset
-     - not yet run
+     - passed

@@ -185,10 +185,11 @@ Chains 0 to 14 are on core_clk and chain 15 is on apb_clk.
 Port timing
 ~~~~~~~~~~~
 
-All outputs are driven from registers, and all inputs are registered before they meet other logic, apart
-from the gating of ready and res_valid by the synchronized reset. The budgets below are the input delay
-on an interface's inputs and the same output delay on its outputs, counted from the mean clock arrival
-at the block's registers.
+All outputs are driven from registers, apart from the gating of ready, res_valid and apb_pready by the
+synchronized reset. All inputs are registered before they meet other logic, except on the APB port,
+where the response is decoded straight from apb_paddr and apb_pwdata (see APB transfers). The budgets
+below are the input delay on an interface's inputs and the same output delay on its outputs, counted
+from the mean clock arrival at the block's registers.
 
 ===============  =====  ==================================  =========
 Interface        Edge   Budget each way                     Mode
@@ -250,14 +251,15 @@ Bits       Content
 31:16      mvy, signed
 32         reference r that the vector points into
 33         last seed of the block
-34         on the block's first seed, the block starts a row
+34         set on the first seed of a row's first block, 0 on every other
+           seed
 39:36      row id, read only when bit 34 is set on a first seed
 other      ignored
 =========  ===============================================================
 
 A block has one to four seeds and ends at the seed with bit 33 set. The first seed gives the block's
-predictor. Seeds beyond the first min(4, PASSES) of a block, a fifth or later seed sent in error
-included, are taken and dropped.
+predictor. After a core reset the block finds a row start by bit 34 alone. Seeds beyond the first
+min(4, PASSES) of a block, a fifth or later seed sent in error included, are taken and dropped.
 
 Result
 ~~~~~~
@@ -270,8 +272,8 @@ Bits       Field    Content
 47:32      mv1x     signed, -48 to 48
 63:48      mv1y     signed, -24 to 24
 70:64      a        gain in Q6, 0 to 127
-80:71      b        offset, signed, -506 to 506
-127:81     cost     unsigned
+80:71      b        offset, signed, -506 to 255
+127:81     cost     unsigned, below 2^35
 =========  =======  =====================================================
 
 How a, b and the cost are formed is given in *BME design plan*, section Arithmetic.
@@ -285,15 +287,16 @@ N + 6 strips, the current-block port N blocks and the seed port N blocks of seed
 of each stream is block n of the row. The first beat of the row on each stream carries its row-start
 marker and the row id, and each row's id is one more, modulo 16, than the previous row's. The block
 returns one result for each block of the row, in order, and the first one has res_row_start high.
-If the streams disagree on N for a row, the block's behaviour is undefined until the next core
-reset.
+A row holds at most 505 blocks (511 strips). If the streams disagree on N for a row, the block's
+behaviour is undefined until the next core reset.
 
 At a row start each input port stops at its marker beat. It may take the marker beat itself, but takes
 no later beat until all three ports have reached their markers. The rule that releases them, and that
 drops a row on a stream that has fallen behind, is in *BME design plan*, section Rows and stream
 alignment. In normal traffic the markers only wait for each other. After a core reset each input port
-takes and drops beats until its marker. The first row after the reset must therefore start with
-markers on all three ports, and the first result after the reset has res_row_start high.
+takes and drops beats until its marker. Results resume at the latest row among the first markers
+that the three ports take after the reset ends, and the first result after the reset has
+res_row_start high.
 
 A stream that drops beats keeps its ready high while it does so. Blocks whose beats were dropped give
 no result.
@@ -373,11 +376,16 @@ with apb_pslverr high and change nothing:
 APB transfers
 ~~~~~~~~~~~~~
 
-apb_pready, apb_prdata and apb_pslverr are driven from registers. A transfer completes in the first
-cycle of its access phase, with apb_pready high for that one cycle. While the APB domain is in
-reset apb_pready stays low, and a transfer that reaches its access phase then waits. It completes
-within two apb_clk cycles after the domain leaves reset, as if it had started then. A write takes
-effect, and a read returns the reset values.
+apb_pready, apb_prdata and apb_pslverr are driven from registers. They are decoded in the setup
+phase, straight from apb_psel, apb_pwrite, apb_paddr and apb_pwdata, and registered at the edge that
+ends it. The 4 ns input budget leaves 6 ns of the apb_clk period for that decode. A transfer
+therefore completes in the first cycle of its access phase, with no wait state.
+
+While the APB domain is in reset apb_pready stays low, and it rises in the second apb_clk cycle
+after the domain leaves reset. A transfer whose setup phase falls inside the reset gets one wait
+state, and a transfer whose access phase meets the reset waits until apb_pready rises. Either
+completes as if it had started after the reset. A write takes effect, and a read returns the
+registers' reset values.
 
 Snapshots and STATUS
 ~~~~~~~~~~~~~~~~~~~~
@@ -386,9 +394,9 @@ Each block uses the values of LAMBDA, DISTANCE and PASSES from the snapshot whic
 the block starts. Which writes a snapshot holds is set out in Where requests meet.
 
 STATUS follows the core's count of completed blocks. A block counts as completed when its result is
-taken. The count reaches STATUS within 20 apb_clk cycles, with both domains out of reset, including
-when no further block arrives. After either domain leaves reset STATUS again shows the core's count
-within 20 apb_clk cycles, which is 0 after a core reset.
+taken. With both domains out of reset, STATUS lags the count by at most about 100 ns (about 115
+core_clk cycles), including when no further block arrives. After either domain leaves reset STATUS
+again shows the core's count within the same time, and that count is 0 after a core reset.
 
 
 Resets
@@ -425,8 +433,8 @@ enters reset are lost.
      - works as usual
      - apb_pready low in reset
    * - STATUS
-     - shows 0 within 20 apb_clk cycles after the core leaves reset
-     - shows 0, and then the core's count within 20 apb_clk cycles
+     - shows 0 within about 100 ns after the core leaves reset
+     - shows 0, and then the core's count within about 100 ns
 
 When both resets are asserted together the block starts from its reset state, with the registers at
 their reset values and STATUS at 0. At power-up both resets must be asserted.

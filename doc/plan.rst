@@ -8,11 +8,12 @@ other reference to form a pair. Parallel pair lanes then evaluate pairs around a
 least-squares fit gives each pair a gain and an offset, and the cheapest pair becomes the centre of the
 next pass. After the last pass the best pair leaves on the result port.
 
-The block is one flat level in ASAP7 with 17 SRAM macros and about 80,000 placed cells (estimate). It
-runs on core_clk at 1.2 GHz (833 ps at the SS corner, 0.63 V, 100 C), and its registers sit on a
-separate APB port clocked at 100 MHz. Ports, data formats and registers are specified in
-*BME interface*. Figures marked (est.) rest on the unit estimates below or on the typical-only SRAM
-model. None of them has been measured yet, and the first synthesis and layout will replace them.
+The block is one flat level in ASAP7 with 17 SRAM macros. It runs on core_clk at 1.2 GHz (833 ps at
+the SS corner, 0.63 V, 100 C), and its registers sit on a separate APB port clocked at 100 MHz. The
+first synthesis gave 66,603 cells and the first placement 72,561 (taps excluded). Ports, data formats
+and registers are specified in *BME interface*. Each measured figure below names the run that made
+it, and figures marked (est.) are estimates. The SRAMs have a typical timing view only, so every
+slack through them is an estimate as well.
 
 
 Data flow
@@ -31,76 +32,78 @@ network. Each lane accumulates its sums, and one fit unit per pair of lanes turn
 gain, an offset and a cost. The compare unit keeps the best pair so far, and the result queue sends
 the winner of the last pass out on the result port.
 
-.. list-table:: Units, with cell estimates at LANES = 8
+.. list-table:: Units at LANES = 8, with their cells at the first synthesis
    :header-rows: 1
    :widths: 18 22 42 18
 
    * - Module
      - Instance
      - Work
-     - Cells (est.)
+     - Cells
    * - bme_apb_regs
      - u_apb_regs
      - registers on apb_clk, APB side of the snapshot handshake
-     - 1,200
+     - 426
    * - bme_seeder
      - u_seeder
      - seed port, scale factors, projection, pair writes
-     - 1,800
+     - 1,577
    * - bme_ref_fill
      - u_ref_fill
      - reference port, strip and slot tracking, SRAM writes
-     - 2,500
+     - 3,624
    * - bme_row_align
      - u_row_align
      - row-start markers and row ids of the three input streams
-     - 100
+     - see below
    * - bme_window (x2)
      - u_window0, u_window1
      - 8 SRAM wrappers, read address, row register
-     - 1,200 each
+     - 2,366 for both
    * - bme_cur_buf
      - u_cur_buf
      - current-block port, ping-pong buffer, Sc and Scc
-     - 2,300
+     - 3,064
    * - bme_pass_ctrl
      - u_pass_ctrl
-     - block and pass sequencing, lane offsets, running best
-     - 1,500
+     - block and pass sequencing, lane offsets, read addresses
+     - 1,408
    * - bme_block_ctx
      - u_block_ctx
      - two context entries, core side of the handshake, block counter
-     - 800
+     - 1,304
    * - bme_lane (x8)
      - g_lane[k].u_lane
-     - alignment network, average, products, sums, lambda R
-     - 4,000 each
+     - alignment network, average, products, sums, LAMBDA R
+     - 22,578 for eight
    * - bme_fit (x4)
      - g_fit[f].u_fit
      - num and den, division, u, b, E and cost for two lanes
-     - 8,000 each
+     - 27,405 for four
    * - bme_compare
      - u_compare
      - minimum over the lanes and against the best so far
-     - 1,500
+     - 1,977
    * - bme_result
      - u_result
      - two-entry result queue and result port
-     - 600
+     - 715
 
-The total is about 78,700 synthesized cells (est.) before the clock tree and repair buffers. SRAMs,
-clock gates and synchronizers sit behind the wrappers bme_sram_128x64, bme_sram_64x64,
-bme_clock_gate, bme_sync and bme_reset_sync. The reset synchronizers are u_core_rst_sync and
-u_apb_rst_sync.
+A gate is counted with the unit of the nearest register that it feeds. The row alignment, the reset
+synchronizers and the top level hold the remaining 159 cells. The first synthesis has 10,395
+registers and covers 14,071 um2, of which 4,728 um2 are SRAM. The fill, the current-block buffer and
+the seeder each take their port through bme_stream_in, an input register and a three-entry queue
+behind a registered ready. SRAMs, clock gates and synchronizers sit behind the wrappers
+bme_sram_128x64, bme_sram_64x64, bme_clock_gate, bme_sync and bme_reset_sync. The reset
+synchronizers are u_core_rst_sync and u_apb_rst_sync.
 
-The lane count is the parameter LANES (4 to 10). Lanes 2f and 2f+1 share fit unit f, which makes
-(LANES + 1) / 2 fit units, and with an odd count the last unit serves one lane. A pass evaluates
-LANES pairs in at most 83 cycles (see Pass turnaround). Six passes fit in 510 cycles, and 48 pairs
-therefore need at least 8 lanes. The other units barely change with LANES, and the estimate is
-14,700 + 4,000 L + 8,000 ceil(L/2) cells (est.), which gives 78,700 at 8 lanes, 90,700 at 9 and
-94,700 at 10. The first synthesis replaces these
-figures, and LANES is then set within 8 to 10 to come nearest 80,000 placed cells. At the estimates
-that is 8, because the clock tree and repair buffers come on top of 78,700.
+The lane count is the parameter LANES (4 to 10). Lanes 2f and 2f + 1 share fit unit f, which makes
+(LANES + 1) / 2 fit units, and with an odd count the last unit serves one lane. A pass takes 82
+cycles (see Pass turnaround), so six passes take 492 cycles, and 48 pairs in 510 cycles need at least
+8 lanes. We keep LANES at 8. A ninth lane adds a lane and a fit unit, about 9,700 synthesized cells,
+and would give about 83,000 placed cells before the clock tree and hold buffers (est.). At 8 lanes we
+expect about 76,000 placed cells after them (est.), which is nearer the 80,000 that the
+specification plans for.
 
 
 Search
@@ -131,12 +134,17 @@ taken from the block's DISTANCE snapshot (d0 and d1, both 1 to 127)::
 
 Sign(0) is 0, and the projection is applied to each component. The pair takes mv for reference r and
 proj for reference 1 - r, and then each of its four components is clamped into the range (x to
-[-48, 48], y to [-24, 24]). The clamped pair is stored. The two scale factors (f01 from reference 0 to
-1, and f10 back) come from a serial divider. They are computed after a reset and whenever a block's
-distances differ from the ones they were computed from, before that block's seeds are projected.
+[-48, 48], y to [-24, 24]). The clamped pair is stored, and the block context keeps each x in 7 bits
+and each y in 6. Because both distances are positive, f runs from 2 (td = 127, tb = 1) to 4095, and
+448 of the 16,129 distance pairs clip at 4095.
 
 For example, with d0 = 1 and d1 = 2, a seed (3, 13) into reference 0 gives tx = 16384 and f = 512,
 so the projection is (6, 26) and the stored pair is mv0 = (3, 13), mv1 = (6, 24).
+
+The two scale factors (f01 from reference 0 to 1, and f10 back) come from a serial divider and one
+multiplier that the projection shares. They are computed after a reset and whenever a block's
+distances differ from the ones they were computed from, before that block's seeds are projected. The
+two factors take 38 cycles, and each kept seed then takes 7 cycles plus one cycle to write its pair.
 
 The pair of the first seed is the block's predictor pair. The seed count is
 s = min(seeds in the block, 4, PASSES), and further seeds of the block are taken and dropped.
@@ -181,9 +189,8 @@ Compare
 
 Among the valid lanes of a pass the lowest cost wins, and a tie goes to the lower lane. The pass winner
 replaces the best so far only if its cost is strictly lower, which means a tie keeps the earlier
-pass. A pass
-with no valid lane leaves the best unchanged. The best so far holds the pair, a, b and the cost, and
-after pass P - 1 it becomes the block's result.
+pass. A pass with no valid lane leaves the best unchanged. The best so far holds the pair, a, b and
+the cost, and after pass P - 1 it becomes the block's result.
 
 
 Arithmetic
@@ -210,69 +217,90 @@ energy without a multiply by a for each sample. Because u already contains a Sp,
 As an example, if every current sample is its bi-average plus 3, then num = den and a = 64,
 u = 49,152 and b = 3, and E = 0. A block whose p is the same everywhere has den = 0 and takes a = 64.
 
+The widths below are the ones that the values need. The RTL was checked against an integer model of
+the fit on 4.4 million lane results, and E reached its bound there. The magnitudes of num and den
+are largest when half of the samples are 0 and the other half 255.
+
 .. list-table:: Widths
    :header-rows: 1
-   :widths: 16 38 22 24
+   :widths: 18 34 20 28
 
    * - Value
      - Definition
      - Width
      - Range
-   * - Sp
-     - sum of p
+   * - Sp, Sc
+     - sums of p and of c
      - 16, unsigned
-     - at most 65,280
-   * - Spp
-     - sum of p^2
+     - 0 to 65,280
+   * - Spp, Spc, Scc
+     - sums of p^2, p c and c^2
      - 24, unsigned
-     - at most 16,646,400
-   * - Spc
-     - sum of p c
-     - 24, unsigned
-     - at most 16,646,400
-   * - Sc
-     - sum of c
-     - 16, unsigned
-     - at most 65,280
-   * - Scc
-     - sum of c^2
-     - 24, unsigned
-     - at most 16,646,400
+     - 0 to 16,646,400
+   * - Sp Sc, Sp^2
+     - products
+     - 32, unsigned
+     -
    * - num
      - 256 Spc - Sp Sc
-     - 34, signed
-     - magnitude at most 4,261,478,400
+     - 31, signed
+     - magnitude at most 1,065,369,600
    * - den
      - 256 Spp - Sp^2
-     - 33, unsigned
-     - 0 to 4,261,478,400
+     - 30, unsigned
+     - 0 to 1,065,369,600
+   * - dividend
+     - 128 num + den, for num > 0
+     - 37, unsigned
+     -
+   * - divisor
+     - 2 den
+     - 31, unsigned
+     -
    * - a
      - gain, Q6
      - 7, unsigned
      - 0 to 127
+   * - a Sp
+     - product
+     - 23, unsigned
+     -
    * - u
      - 64 Sc - a Sp
-     - 25, signed
+     - 24, signed
      - -8,290,560 to 4,177,920
    * - b
      - offset
      - 10, signed
-     - -506 to 506
+     - -506 to 255
+   * - a Spp, a Spc
+     - products
+     - 31, unsigned
+     -
+   * - a (a Spp)
+     - product
+     - 38, unsigned
+     -
+   * - b^2, b u
+     - products
+     - 18 unsigned, 33 signed
+     -
    * - E
      - residual energy
-     - 41, unsigned
-     - below 2^41
+     - 34, unsigned
+     - 0 to 17,046,175,744
    * - LAMBDA R
      - rate term
      - 30, unsigned
-     - below 2^30
+     - at most 939,524,040
    * - cost
      - E + LAMBDA R
-     - 47, unsigned
-     - below 2^47
+     - 35, unsigned
+     - at most 17,985,699,784
 
-The widths of num, den and u carry one spare bit each. The 47-bit cost field of the result therefore
-holds every cost exactly.
+The offset reaches -506 and 255 only from sums that were built for the purpose, and the lowest seen
+from real samples was -504. The RTL holds the dividend in 40 bits, the divisor in 33 and the sum that
+forms the cost in 47. The 47-bit cost field of the result therefore holds every cost exactly.
 
 The rate R is the sum of the bit counts of the four components of the lane's pair minus the block's
 predictor pair. The count for a difference v is the length of its signed exponential-Golomb code,
@@ -304,40 +332,51 @@ the reads and hands it to the fit with its sums.
 Pass turnaround
 ---------------
 
-A pass turns around in a loop of 20 cycles at most, from its last window read to the first read of
-the next pass. The fit, with its division and wide multiplies, sits inside that loop and is pipelined.
-One fit unit takes the sums of its first lane (A) in cycle 6 and those of its second lane (B) in
-cycle 7, and lane B stays one cycle behind to the end. Cycle 0 is the last read of a pass.
+The specification bounds a pass's turnaround at 20 cycles, from its last window read to the first
+read of the next pass. The fit, with its division and wide multiplies, sits inside that loop and is
+pipelined. One fit unit takes the sums of its first lane (A) in cycle 6 and those of its second lane
+(B) in cycle 7, and lane B stays one cycle behind to the end. Cycle 0 is the last read of a pass.
 
 =======  ==============================================================
 Cycle    Step
 =======  ==============================================================
 0        SRAM read, from an address registered in the cycle before
-1        parity select into the window row register, current word register
+1        parity select into the window row register, current word
+         register, blk_done to the fill after a block's last read
 2        alignment of 4 samples of each window for each lane, current
          samples into the broadcast register
 3        p, p^2 and p c for the 4 samples
 4        sum of the four samples' terms
 5        accumulate, after which the sums are final and held
 6        Sp Sc and Sp^2 (lane A)
-7        num and den (lane A), lane B enters
-8 to 11  division for a, two quotient bits a cycle, then clipping
+7        dividend 128 num + den and divisor 2 den (lane A), lane B enters
+8 to 11  division for a (bit 6 and the clip, then two quotient bits a
+         cycle), then the cases den = 0 and num <= 0
 12       u, b, a Spp and a Spc
 13       a (a Spp), b^2 and b u
 14       E + LAMBDA R registered (lane A, lane B in 15)
-16, 17   compare across lanes and against the best so far
-18       next centre and read address
+16       compare across the lanes, and after a block's last pass its
+         context entry and current-buffer half are released
+17       compare against the best so far, next pass or next block
+         chosen
+18       next centre and read address, and after a block's last pass
+         its result is pushed into the result queue
 19       first read of the next pass
 =======  ==============================================================
 
-This spends 19 of the 20 cycles. The spare cycle is given before RTL freeze to the stage that placed
-timing shows deepest. The leakage recovery can then stay a pure Vt swap (see Vt strategy).
+The next pass thus reads in cycle 19, and passes start 82 cycles apart (64 reads and 18 cycles
+without a read). The first pass of the next block follows the same loop, and a block that follows
+another without a stall takes 82 P cycles, 492 at P = 6. The workload run of the testbench measures
+the longest interval between consecutive results within a row, and it measured 492 cycles
+(bench_block_cycles). Had the next read come in cycle 20, at the bound, a pass would take 83 cycles
+and a block 498, which still meets 510.
 
-A pass therefore takes 64 read cycles and at most 19 cycles without a read. The first pass of the
-next block follows the same loop. A block that follows another without a stall takes at most
-P (64 + 19) = 498 cycles at P = 6. With the spare cycle unused it takes 6 x 82 = 492. The bench
-measures the longest interval between consecutive results within a row on the sustained workload and
-must see no more than 510.
+The spare cycle below the bound goes, before RTL freeze, to the stage that placed timing shows
+deepest. The leakage recovery can then stay a pure Vt swap (see Vt strategy).
+
+A block starts in cycle 17 of the previous block's last pass, or at once when the search is idle,
+and only if its context is ready, the fill allows its first read (see Fill rule) and the result
+queue will have room when the block ends.
 
 
 Streams, window ring and rows
@@ -360,7 +399,14 @@ and has written at least n + 7 of its strips.
 The rule counts blocks by their position in the row. Counting only blocks that have started or whose
 seeds have arrived is not enough, because a block with late seeds would then lose its strips to the
 fill. With this rule the fill runs at most one block ahead and cannot deadlock against the search,
-because strip n + 6 needs only blocks up to n - 2 to be done.
+because strip n + 6 needs only blocks up to n - 2 to be done. The fill keeps the rule as one count,
+finished blocks plus 7 minus strips taken, which stays within -1 to 7.
+
+The fill tells pass control its row (as a toggle) and the number of strips completely written in
+it. Both change when the first beat of a new row is written, not when its marker is taken. A marker
+can be taken while the last blocks of the old row have yet to start, and these blocks must still see
+the fill in their row. The strip count is 9 bits wide, so a row holds at most 511 strips, that is
+505 blocks.
 
 A block that starts a row needs seven new strips of 64 beats. The search therefore stalls for about
 450 cycles (448 beats) at each row start. At 240 blocks a row that adds under 0.4% to the row time.
@@ -377,13 +423,19 @@ seed). The unit bme_row_align pairs the markers.
 * When all three hold a marker and the ids are equal, all three are released into the row.
 * A stream whose id is behind another's, that is (other - own) mod 16 is 1 to 7, drops its row. It
   consumes the marker beat and every beat up to its next marker, while the others keep holding.
+* Two ids exactly 8 apart leave neither stream behind. The current-block and seed streams then drop
+  rows until they reach the reference stream's row, so the decision cannot repeat for ever.
 
 In normal traffic the ids always match and the markers only wait for each other. That costs nothing,
 because the fill stalls at each row start anyway.
 
 After a core reset each input unit first takes and drops beats, with ready high, until a beat that
 carries its marker, and then joins the alignment. The three streams thus meet again at the next
-row start whatever state the senders were in.
+row start whatever state the senders were in, and results resume at the latest row among the first
+markers that the three ports take after the reset ends. The seeder takes the first seed after the
+reset as the first seed of a block, and it recognises a marker only on what it takes for a first
+seed. If the sender was in mid-block, a later seed is taken for a first seed. That is why *BME
+interface* allows bit 34 only on the first seed of a row's first block.
 
 Here is the case that made the row ids necessary. The reference port has just taken the marker of
 row 5 when core_rst_n is asserted, but the current and seed ports are still in the last block of
@@ -407,10 +459,11 @@ returns 32 consecutive samples of that row. A reference beat for slot s and row 
 {0, s[0], 0}, {0, s[0], 1}, {1, s[0], 0} and {1, s[0], 1} at address {r, s[2:1]}, with beat bytes
 0 to 7, 8 to 15, 16 to 23 and 24 to 31 respectively.
 
-The read enable of a bank whose column group lies outside the seven strips in use is held low. Only
-lanes that are left out of the compare would use those samples, and a search read cannot meet the
-refill on one address. The current-block SRAM holds two blocks as ping-pong halves at
-address {half, row, word}, and a 128-bit beat takes two write cycles.
+During block n the fill may write slot (n + 7) mod 8. A search read leaves a bank unread (read enable
+low) when the column group that it would return lies in that slot. Only lanes outside the vector
+range, which are left out of the compare, would use those samples, and a search read never meets a
+fill write on one address. The current-block SRAM holds two blocks as ping-pong halves at address
+{half, row, word}, and a 128-bit beat takes two write cycles.
 
 Read data follows rclk by 218 ps, and setup and hold at the inputs are 50 ps. The kit ships only a
 typical Liberty view for these macros. Paths to or from them carry a 10% derate, and their slack
@@ -482,19 +535,26 @@ that block asked for one.
      - pin to domain
      - reset synchronizer (bme_reset_sync)
 
-The crossings are bounded in the constraints by a maximum delay without clock latency, with their hold
-checks removed. Nothing else crosses between the domains.
+The crossings are bounded in the constraints to one core_clk period without clock latency, with their
+hold checks removed. Nothing else crosses between the domains.
 
 
 Scan and clock gating
 ---------------------
 
 All flops except the two in each reset synchronizer are scan flops. The RTL uses plain flops, and
-the layout flow swaps them for the kit's scan flop and stitches the chains by location. There are 16
-chains, 15 on core_clk and one on apb_clk, balanced within their domain. No chain ends on the first
-stage of a synchronizer. The kit's scan flop has only an inverted output, and a chain inverts at each
-stage that takes it. The shift test must follow the chain order to predict what comes out. In
-scan_mode each reset synchronizer is bypassed, and the resets come straight from their pins.
+the layout flow swaps each for the kit's scan flop of the same drive and Vt before placement. After
+a first global placement it stitches the chains by location. There are 16 chains. Chains 0 to 14
+are on core_clk and hold 683 or 684 flops each, and chain 15 is on apb_clk with 137 (first
+placement). Each core_clk chain covers a stripe of the core from west to east, running north through
+the west half of the stripe and back south through the east half, so both of its ends lie near the
+scan pins on the south edge. A synchronizer's first stage is always followed in its chain by its
+second stage.
+
+The kit's scan flop has only an inverted output, and each chain runs from QN to the next flop's SI.
+The data therefore inverts at every flop, and the shift test must follow the chain order to predict
+what comes out. In scan_mode each reset synchronizer is bypassed, and the resets come straight from
+their pins.
 
 Clock gates are the kit's ICG cells behind bme_clock_gate, with the test enable on scan_en, which
 keeps them open throughout a shift. Their enables travel with the data.
@@ -514,23 +574,27 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a 3:2 rectangle at 63% utilization of the synthesized cells (scan flops included) and
-the macros. At the estimates the cells cover about 9,500 um2 (est.), which is 78,700 cells at an
-average of 0.12 um2 (in this kit a scan flop is 0.36 um2 and a NAND2 0.087 um2). The macros cover
-4,728 um2 (16 x 8.36 x 33.6 plus 8.36 x 28.0). The core is then (9,500 + 4,728) / 0.63 = 22,590 um2,
-and at 3:2 it is sqrt(1.5 x 22,590) = 184 um wide and 123 um high (est.). The final outline follows
-the first synthesis in the same way and is frozen at RTL freeze, after which it joins the signed-off
-targets.
+The outline is a 3:2 rectangle at 63% utilization of the synthesized cells and the SRAMs. The
+floorplan script sums the cell area of the netlist, and counts each flop at the size of the scan flop
+that replaces it. At the first synthesis that is 10,197 um2 of cells and 4,728 um2 of SRAM
+(16 x 8.36 x 33.6 plus 8.36 x 28.0). The core is then (10,197 + 4,728) / 0.63 = 23,690 um2, and at 3:2
+it is 188.51 um wide and 125.55 um high once rounded to the site and row grid (63.1%). A margin of
+1.08 um on each side makes the die 190.67 by 127.71 um. Both figures become final at RTL freeze, when
+the frozen core size is written into the layout settings and joins the signed-off targets.
 
 Macro slot map
 ~~~~~~~~~~~~~~
 
-The SRAMs stand at the west in three rows of six columns, one slot empty. Each macro has all its
-signal pins on its long west edge, on M4 at a 0.144 um pitch, and columns are placed as back-to-back
-pairs (columns 2, 4 and 6 mirrored) to make each pin edge face a channel. That gives four channels. The
-two row parities of one column phase of one window face each other in the same row, with their 2:1
-parity select and row register in the channel between them. All macros of a channel share x[3], so
-each channel takes only two 64-bit quarters of a reference beat.
+The SRAMs stand at the west in three rows of six columns, one slot empty. The rows are spread evenly
+over the core height, with 6.19 um between rows and above and below them. Each macro has all its
+signal pins on one long edge, on M4 at a 0.144 um pitch, and a macro origin is snapped to 0.048 um so
+that the pins fall on the M4 tracks. Columns 1 and 2, 3 and 4, and 5 and 6 stand back to back. Odd
+columns are placed R0, with their pins to the west, and even columns MY, with their pins to the east,
+so every pin edge faces a channel. In channels 2 and 3 the two row parities of one column phase of
+one window face each other across the channel, and in channels 1 and 4 they stand one above the
+other. Either way their 2:1 parity select and row register can sit in the channel that both face.
+All macros of a channel share x[3], so each channel takes only two 64-bit quarters of a reference
+beat.
 
 .. list-table:: Slot map (W = window, ph = phase x[4:3], p = row parity y[0])
    :header-rows: 1
@@ -573,60 +637,33 @@ each channel takes only two 64-bit quarters of a reference beat.
      - east
 
 Channel 1 lies west of column 1 and takes the reference port. Channel 2 lies between columns 2 and 3,
-channel 3 between columns 4 and 5, and channel 4 east of column 6, next to the lanes. The current-block
-port enters at the south-west, where the empty slot leaves room for its input register, and its
-128 bits cross the band in the south row to the current-block SRAM.
+channel 3 between columns 4 and 5, and channel 4 is the open field east of column 6, where the lanes
+are. The current-block port enters at the south-west, where the empty slot leaves room for its input
+register, and its 128 bits cross the band in the south row to the current-block SRAM.
 
-Channel widths
-~~~~~~~~~~~~~~
+Channels
+~~~~~~~~
 
-We size each channel from the pins that face it. A fakeregfile_128x64 has 210 signal pins, of which
-the 64 write-mask pins are tied and 146 carry signals (64 write data, 64 read data, 14 address, two
-enables, two clocks). For each facing macro the channel holds the following (est.).
+Channels 1 to 3 are 10.8 um wide. The rows stop 1.08 um short of each SRAM edge, which leaves
+8.64 um of rows in the two inner channels. We size a channel from what serves the macros that face
+it. The vertical wiring in a middle channel is the write data of both parities (128 bits) and the
+read and write addresses and enables, about 160 nets along the band. At half of the M3 and M5
+tracks, the rest going to power straps and pin access, they need about 6.6 um (est.). The cells
+(hold buffers on the SRAM inputs, the parity select and row register, and ties for the write mask)
+need about 4 um at 60% density (est.). The 8.64 um of rows covers both. The band's east edge then
+lies 3 x 10.8 + 6 x 8.36 = 82.6 um from the core's west edge.
 
-* Hold buffers on its 80 data, address and enable inputs, which need 50 ps of hold at every corner.
-  Up to five small buffers each (0.058 um2) make 23 um2.
-* The parity select and row register for its 64 outputs, that is 32 muxes and 32 scan flops, 16 um2.
-* About 16 tie cells for the write mask, 1 um2.
-
-That is 40 um2 for each facing macro, or 80 um2 of rows at 50% density. Over a macro height of
-33.6 um it needs 2.4 um of channel width. The vertical wiring in a middle channel is the write data of
-both parities (128 bits) and the read and write addresses and enables, about 160 wires along the band.
-M3 and M5 give 48.6 tracks per um, and with half of them left after power straps and pin access the
-wires need 6.6 um. Cells and wires share the width. We take the larger figure and add a 1 um keep-out
-at each pin edge.
-
-=========  ===========================================  =============  ========
-Channel    Contents                                     Derived        Width
-=========  ===========================================  =============  ========
-1          W1 ph2, reference port register and fill     8.4 + 1        12 um
-2          W0 ph0, W0 ph2, W1 ph0                       6.6 + 2        10 um
-3          W0 ph1, W0 ph3, W1 ph1                       6.6 + 2        10 um
-4          W1 ph3, current-block buffer                 7.9 + 1        10 um
-=========  ===========================================  =============  ========
-
-In channels 1 and 4 the unit logic sets the width. The fill (2,500 cells, about 300 um2) at 50%
-density over the band's 101 um adds 6.0 um to one facing column, and the current-block buffer
-(2,300 cells, about 280 um2) adds 5.5 um. Each width is rounded up to leave room for the repair
-buffers that the layout adds, and channel 1 gets more because it also buffers the 263 reference port
-inputs. The band is then 12 + 6 x 8.36 + 10 + 10 + 10 = 92 um wide and about 101 um high (est.).
+During global placement a density cap of 50% covers the two inner channels (2 and 3). Without it the
+placer filled them with other logic to about 60%, and a global route overflowed 332 tracks, against
+92 with the cap (see Routing layers).
 
 Placement of the units
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* The lanes are horizontal strips east of the band, about 15 um high each. A lane's alignment network
-  and sums sit at its west end next to a vertical trunk, and its fit unit lies further east. Fit unit f
-  spans the strips of lanes 2f and 2f + 1.
-* The trunk carries both window rows (2 x 256 bits) and the current samples (32 bits) to all lanes.
-  Its 544 wires need about 20 um of width on M3, M5 and the open two thirds of M7 at half their
-  tracks (est.).
-* The compare tree and the result queue form a column at the east edge, by the result pins.
-* The seeder, pass control and block context lie along the north edge under the seed pins, and the APB
-  registers, synchronizers and scan ports along the south edge. These edge strips also run over the
-  band, which leaves them about 11 um above and below it.
-
-The lane field is the densest region, at about 67% of its rows (est.), and placement density is
-watched there first.
+The units are not fenced. Global placement is timing driven at a target density of 62%, and the pins
+are placed again within their edges after it to follow the logic. At the first placement the fill and
+the current-block buffer lie by the west pins, the lanes in the middle of the field east of the
+band, and the compare and the result queue along the east edge by the result pins.
 
 Pins
 ~~~~
@@ -640,36 +677,45 @@ East      result                                                   135
 South     APB (81), scan (34), clocks and resets (4)               119
 ========  =======================================================  ======
 
+Pins on the west and east edges are on M4 and those on the north and south edges on M5.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signals route on M1 to M7. M8 and M9 belong to the chip's power grid. The chip keeps one third of the
-M7 tracks for encoder-core buses that cross the block, and we take it as a repeating pattern of M7
-routing blockages, one third of each period. The block's M7 supply straps sit in the other two
-thirds. The LEF abstract carries M7 obstructions over the block's two thirds only, and the reserved
-third stays open to the chip's router. A blanket M7 obstruction would close the reserved tracks as
-well, and the abstract is checked for this when it is written.
+Signals route on M2 to M7 and the clocks on M4 to M7. M8 and M9 belong to the chip's power grid. The
+chip keeps one third of the M7 tracks for encoder-core buses that cross the block. We reserve them
+with M7 routing blockages over the full height of the block. A period is 192 M7 tracks (12.288 um at
+the 0.064 um pitch), counted from the die's west edge, and its first 64 tracks (4.096 um) are
+blocked. The block's M7 supply straps and signals use the other two thirds. The LEF abstract carries
+M7 obstructions over the block's two thirds only, and the reserved third stays open to the chip's
+router. A blanket M7 obstruction would close the reserved tracks as well, and the abstract is
+checked for this when it is written.
 
-All east-west wiring over the macro band runs on M6, since the macros block M1 to M4. The band has
-about 1,575 M6 tracks, about 1,400 of them free of straps. With the slot map above, about 890 wires
-cross the band's east column and about 640 its west column (est.), which leaves a third of M6 free.
-The first global route reports the actual usage.
+All east-west wiring over the macro band runs on M6, since the macros block M1 to M4. The slot map
+keeps the wires that cross the band low. The global-route probe of the first placement overflows 92
+tracks, 90 of them on M6 over the band. The first full route will give the routed figure.
 
 
 Power grid and IR drop
 ----------------------
 
-The grid has M1 and M2 rails under the cell rows, M5 and M6 straps, and M7 straps that are the
-block's supply pins and sit outside the reserved M7 tracks. The SRAMs' M4 supply pins connect to the
-M5 straps that pass over them. The chip's M8 straps cross the block, VDD and VSS each every 12 um, and
-sign-off feeds our grid at those crossings. Each SRAM counts 1.5 mW at full rate (25.5 mW for the 17),
-and the rest of the power comes from the sustained workload's activity.
+The grid has M1 and M2 rails 0.018 um wide under the cell rows, M5 straps 0.12 um wide and M6 straps
+0.288 um wide, both at a 5.4 um pitch, and M7 straps 0.544 um wide that are the block's supply pins.
+Each M7 period holds one VDD and one VSS strap, centred 6.144 um and 10.240 um into the period. They
+lie a quarter of the open span in from each end of it, which keeps the reserved tracks clear and lets
+the chip's M8 straps find both nets in every period. The M6 to M7 vias use a cut pitch of 0.078 um,
+which keeps their cuts 46 nm apart against the 45 nm that the kit's rules ask. The SRAMs' M4 supply
+pins connect to the M5 straps that pass over them. The chip's M8 straps cross the block, VDD and VSS
+each every 12.288 um, and sign-off feeds our grid at those crossings. Each SRAM counts 1.5 mW at full
+rate (25.5 mW for the 17), and the rest of the power comes from the sustained workload's activity.
 
 The specification limits the static drop to 3% on each rail, measured from the bumps to the cells.
 The chip's grid above the M8 crossings and our grid below them are in series. Their drops add, and
 the 3% must be shared between the two levels. We hold the block's drop to 1.5% per rail (10.5 mV
 at the typical 0.70 V) and leave the other 1.5% to the chip. Sign-off judges the block against the
-3% limit, and its figure is compared with our 1.5% share.
+3% limit, and its figure is compared with our 1.5% share. At the first placement, before the clock
+tree, an IR analysis at the typical corner with an activity of 0.2 (65 mW) gives 1.27% on VDD and
+1.09% on VSS (est.).
 
 
 Vt strategy
@@ -681,7 +727,10 @@ a leakage-recovery ECO swaps cells to RVT by slack on the routed database, witho
 or wires, until RVT is at least 35% of cells with timing still met. The kit's Vt flavours share
 footprints, and the swap needs no new routing. The ECO runs as a script on the frozen database and is
 signed off on a configuration of its own with the same limits. The Vt mix of both databases is reported,
-with the leakage at the TT corner before and after. Neither has been measured yet.
+with the leakage at the TT corner before and after.
+
+The first placement has 56.2% RVT, 30.5% LVT and 13.3% SLVT cells. The closed and recovered
+databases, and their leakage, have not been measured yet.
 
 The RVT floor lands on the deepest stages of the pass loop, and a swap alone cannot move logic into
 the spare turnaround cycle. Before RTL freeze we therefore spend that cycle on the deepest stage that
@@ -700,33 +749,48 @@ Margins
      - Derivation
      - Margin
    * - Block rate
-     - at most 498 cycles against 510
-     - 12 cycles (2.4%)
+     - 492 cycles (workload run) against 510
+     - 18 cycles (3.5%)
    * - Picture rate
-     - 1.2 GHz / (498 x 32,400 blocks x 60) for 4K at 60 pictures a second
-     - 1.24 times real time
+     - 1.2 GHz / (492 x 32,400 blocks x 60) for 4K at 60 pictures a second
+     - 1.25 times real time
    * - SRAM read path
      - 218 ps x 1.1 = 240 ps (est.) of 808 ps after uncertainty
      - 568 ps for the parity select and wire to the row register
    * - Cell count
-     - 78,700 (est.) against about 110,000 cells that one sign-off level can hold
-     - 28%
+     - 66,603 (first synthesis) against about 110,000 cells that one sign-off level can hold
+     - 39%
    * - M6 over the band
-     - 890 of about 1,400 free tracks (est.)
-     - 36%
+     - global-route probe of the first placement, 90 tracks short on M6
+     - none yet
    * - IR drop
-     - block share 1.5% of the 3% limit
-     - 1.5% left for the chip
+     - 1.27% on VDD (est., first placement) against the block's 1.5% share
+     - 0.23%, and 1.5% left for the chip
 
 
 Verification
 ------------
 
 A reference model in model/ follows this plan, and the self-checking testbench in tb/ is written from
-it and from *BME interface* by someone other than the RTL's author. Its runs are directed cases,
-random blocks, the sustained workload (which prints the block rate and gives the activity for power),
-back-pressure on all ports, a core reset in mid-row, a core reset at a row boundary, an APB reset,
-register changes and errors, vectors at the range limits, STATUS after traffic stops, and late seeds.
-Project scripts cover the scan shift through each chain, a four-state reset check, the Vt mix, and
-the floorplan and scan settings in CI. The design review and the run that covers each finding are in
-*BME design review*.
+it and from *BME interface* by someone other than the RTL's author. It has 11 runs, chosen with the
+plusarg test.
+
+==============  ==========================================================================
+Run             Content
+==============  ==========================================================================
+directed        hand-worked cases with known results
+random          random blocks and register settings
+workload        sustained workload, prints the block rate and gives the activity for power
+backpressure    back-pressure on all ports
+core_reset      core resets in mid-row
+row_reset       core resets at row boundaries
+apb_reset       APB resets during traffic
+registers       register changes and errors
+range           vectors at the range limits
+status          STATUS after traffic stops
+late_seeds      seeds that arrive late
+==============  ==========================================================================
+
+All 11 runs pass on the RTL, both in Verilator and in the four-state simulator. Project scripts cover
+the scan shift through each chain, a four-state reset check, the Vt mix, and the floorplan and scan
+settings in CI. The design review and the run that covers each finding are in *BME design review*.

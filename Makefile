@@ -59,7 +59,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 ci: lint
-	signoff run signoff/bme.toml --only lock,design,bench
+	signoff run signoff/bme.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) check_floorplan
 	$(MAKE) early

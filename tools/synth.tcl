@@ -1,5 +1,5 @@
 # Synthesis of bme for gatesyn: gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES...
-# OUT_DIR receives bme.v, cells.rpt, results.rpt and estimate.rpt.
+# OUT_DIR receives bme.v, cells.rpt, results.rpt, estimate.rpt and the stages for the equivalence check.
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -32,7 +32,7 @@ if {[info exists ::env(SYNTH_KEEP)] && [llength $::env(SYNTH_KEEP)]} { set_keep_
 read_rtl -top $top -ignore_assertions {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort high
+synthesize -effort high -stages $out_dir/stages
 
 # Vt mix
 # The leakage budget allows at most 28% SLVT cells, and layout repair adds more, so synthesis stops at 25%.

@@ -3,7 +3,7 @@
 # an .odb in the layout tool). A caller that has the design open may set argv and source this file instead.
 source flow/settings.tcl
 
-proc fail {message} {
+proc fail_vt_mix {message} {
     puts "VT-MIX FAIL: $message"
     error "Vt mix check failed"
 }
@@ -21,22 +21,22 @@ while {[llength $arguments]} {
         -slvt_max { set arguments [lassign $arguments slvt_max] }
         -rvt_min { set arguments [lassign $arguments rvt_min] }
         default {
-            if {[string match -* $word] || $layout ne ""} { fail "unknown argument '$word'" }
+            if {[string match -* $word] || $layout ne ""} { fail_vt_mix "unknown argument '$word'" }
             set layout $word
         }
     }
 }
 foreach {name value} [list -slvt_max $slvt_max -rvt_min $rvt_min] {
-    if {$value ne "" && ![string is double -strict $value]} { fail "$name takes a percentage, not '$value'" }
+    if {$value ne "" && ![string is double -strict $value]} { fail_vt_mix "$name takes a percentage, not '$value'" }
 }
-if {$slvt_max eq ""} { fail "no -slvt_max limit given" }
+if {$slvt_max eq ""} { fail_vt_mix "no -slvt_max limit given" }
 
 # Layout
 if {$layout eq ""} {
-    if {[catch {ord::get_db_block} block] || $block eq "NULL"} { fail "no layout given and none open" }
+    if {[catch {ord::get_db_block} block] || $block eq "NULL"} { fail_vt_mix "no layout given and none open" }
     set layout [$block getName]
 } elseif {![file readable $layout]} {
-    fail "cannot read $layout"
+    fail_vt_mix "cannot read $layout"
 } elseif {[file extension $layout] eq ".odb"} {
     read_db $layout
 } elseif {[file extension $layout] eq ".def"} {
@@ -44,7 +44,7 @@ if {$layout eq ""} {
     foreach lef [concat $cell_lefs $sram_lefs] { read_lef $lef }
     read_def $layout
 } else {
-    fail "$layout is neither a DEF nor an .odb"
+    fail_vt_mix "$layout is neither a DEF nor an .odb"
 }
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -77,11 +77,11 @@ foreach inst [$block getInsts] {
     dict set areas $tag [expr {[dict get $areas $tag] + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
 if {[dict size $unknown]} {
-    fail "[dict size $unknown] cell types with no threshold flavour, such as [lindex [dict keys $unknown] 0]"
+    fail_vt_mix "[dict size $unknown] cell types with no threshold flavour, such as [lindex [dict keys $unknown] 0]"
 }
 set total [tcl::mathop::+ {*}[dict values $counts]]
 set total_area [tcl::mathop::+ {*}[dict values $areas]]
-if {$total == 0} { fail "$layout holds no standard cells" }
+if {$total == 0} { fail_vt_mix "$layout holds no standard cells" }
 
 # Report
 puts "Vt mix of $layout: $total cells, $macros macros, $physical fill, decap and tap cells left out"
@@ -102,5 +102,5 @@ set misses {}
 if {[dict get $share SLVT] > $slvt_max} { lappend misses "SLVT above $slvt_max%" }
 if {$rvt_min ne "" && [dict get $share RVT] < $rvt_min} { lappend misses "RVT below $rvt_min%" }
 set limits "SLVT at most $slvt_max%[expr {$rvt_min ne "" ? ", RVT at least $rvt_min%" : ""}]"
-if {[llength $misses]} { fail "$figure: [join $misses {, }]" }
+if {[llength $misses]} { fail_vt_mix "$figure: [join $misses {, }]" }
 puts "VT-MIX PASS: $figure, within $limits"

@@ -1,7 +1,7 @@
 // Gain, offset and cost for the pairs of two lanes.
-// One nine-stage pipeline serves both lanes. Lane A's sums enter it in the cycle of start and lane B's one
+// One ten-stage pipeline serves both lanes. Lane A's sums enter it in the cycle of start and lane B's one
 // cycle later, so every stage works on A and then on B. The gain comes from a restoring division, two
-// quotient bits a stage, and the energy is summed from the products of the two stages before it.
+// quotient bits a stage, and the energy is summed from the products of the three stages before it.
 module bme_fit (
   input  logic               clk,
   input  logic               rst,
@@ -31,8 +31,8 @@ module bme_fit (
 );
 
   // Lane A's stage; lane B is always one stage behind it, so lane_a_stage[k+1] marks B in stage k.
-  logic [9:1] lane_a_stage;
-  logic       fit_clk;
+  logic [10:1] lane_a_stage;
+  logic        fit_clk;
 
   bme_clock_gate u_clock_gate (
     .clk     (clk),
@@ -45,7 +45,7 @@ module bme_fit (
     if (rst) begin
       lane_a_stage <= '0;
     end else begin
-      lane_a_stage <= {lane_a_stage[8:1], start};
+      lane_a_stage <= {lane_a_stage[9:1], start};
     end
   end
 
@@ -214,39 +214,60 @@ module bme_fit (
     end
   end
 
-  // u, b, a Spp and a Spc
-  // b is (u + 8192) >>> 14 for u >= 0 and (u + 8191) >>> 14 below, which rounds half away from zero. Both
-  // sums are formed beside u, so the sign of u only picks one of them.
-  logic [15:0]        sp_s7;
-  logic [23:0]        spp_s7;
-  logic [23:0]        spc_s7;
-  logic signed [23:0] sc_scaled;
-  logic [22:0]        gain_sp;
-  logic signed [23:0] u_next;
-  logic signed [23:0] round_up;
-  logic signed [23:0] round_down;
-  logic signed [23:0] u_s7;
-  logic signed [9:0]  offset_s7;
-  logic [6:0]         gain_s7;
-  logic [30:0]        a_spp_s7;
-  logic [30:0]        a_spc_s7;
+  // Products of the gain in two parts
+  // Each product is split by the gain's low four and high three bits, and the two parts are added in the
+  // next stage. The whole product behind the gain's fanout did not fit in one cycle with RVT cells.
+  logic [15:0] sp_s7;
+  logic [23:0] spp_s7;
+  logic [23:0] spc_s7;
+  logic [19:0] low_sp_s7;
+  logic [18:0] high_sp_s7;
+  logic [27:0] low_spp_s7;
+  logic [26:0] high_spp_s7;
+  logic [27:0] low_spc_s7;
+  logic [26:0] high_spc_s7;
+  logic [6:0]  gain_s7;
 
   assign sp_s7  = lane_a_stage[7] ? b_sp : a_sp;
   assign spp_s7 = lane_a_stage[7] ? b_spp : a_spp;
   assign spc_s7 = lane_a_stage[7] ? b_spc : a_spc;
 
+  always_ff @(posedge fit_clk) begin
+    low_sp_s7   <= gain_s6[3:0] * sp_s7;
+    high_sp_s7  <= gain_s6[6:4] * sp_s7;
+    low_spp_s7  <= gain_s6[3:0] * spp_s7;
+    high_spp_s7 <= gain_s6[6:4] * spp_s7;
+    low_spc_s7  <= gain_s6[3:0] * spc_s7;
+    high_spc_s7 <= gain_s6[6:4] * spc_s7;
+    gain_s7     <= gain_s6;
+  end
+
+  // u, b, a Spp and a Spc
+  // b is (u + 8192) >>> 14 for u >= 0 and (u + 8191) >>> 14 below, which rounds half away from zero. Both
+  // sums are formed beside u, so the sign of u only picks one of them.
+  logic signed [23:0] sc_scaled;
+  logic [22:0]        gain_sp;
+  logic signed [23:0] u_next;
+  logic signed [23:0] round_up;
+  logic signed [23:0] round_down;
+  logic signed [23:0] u_s8;
+  logic signed [9:0]  offset_s8;
+  logic [6:0]         gain_s8;
+  logic [30:0]        a_spp_s8;
+  logic [30:0]        a_spc_s8;
+
   assign sc_scaled  = {2'd0, sc, 6'd0};
-  assign gain_sp    = gain_s6 * sp_s7;
+  assign gain_sp    = {high_sp_s7, 4'd0} + {3'd0, low_sp_s7};
   assign u_next     = sc_scaled - $signed({1'b0, gain_sp});
   assign round_up   = sc_scaled - $signed({1'b0, gain_sp}) + 24'sd8192;
   assign round_down = sc_scaled - $signed({1'b0, gain_sp}) + 24'sd8191;
 
   always_ff @(posedge fit_clk) begin
-    u_s7      <= u_next;
-    offset_s7 <= u_next[23] ? round_down[23:14] : round_up[23:14];
-    gain_s7   <= gain_s6;
-    a_spp_s7  <= gain_s6 * spp_s7;
-    a_spc_s7  <= gain_s6 * spc_s7;
+    u_s8      <= u_next;
+    offset_s8 <= u_next[23] ? round_down[23:14] : round_up[23:14];
+    gain_s8   <= gain_s7;
+    a_spp_s8  <= {high_spp_s7, 4'd0} + {3'd0, low_spp_s7};
+    a_spc_s8  <= {high_spc_s7, 4'd0} + {3'd0, low_spc_s7};
   end
 
   logic unused_fraction;
@@ -256,47 +277,47 @@ module bme_fit (
   // a (a Spp), b^2 and b u
   logic [17:0]        b_b;
   logic signed [32:0] b_u;
-  logic [37:0]        a_a_spp_s8;
-  logic [17:0]        b_b_s8;
-  logic signed [32:0] b_u_s8;
-  logic [30:0]        a_spc_s8;
-  logic [6:0]         gain_s8;
-  logic signed [9:0]  offset_s8;
+  logic [37:0]        a_a_spp_s9;
+  logic [17:0]        b_b_s9;
+  logic signed [32:0] b_u_s9;
+  logic [30:0]        a_spc_s9;
+  logic [6:0]         gain_s9;
+  logic signed [9:0]  offset_s9;
 
-  assign b_b = offset_s7 * offset_s7;
-  assign b_u = offset_s7 * u_s7;
+  assign b_b = offset_s8 * offset_s8;
+  assign b_u = offset_s8 * u_s8;
 
   always_ff @(posedge fit_clk) begin
-    a_a_spp_s8 <= gain_s7 * a_spp_s7;
-    b_b_s8     <= b_b;
-    b_u_s8     <= b_u;
-    a_spc_s8   <= a_spc_s7;
-    gain_s8    <= gain_s7;
-    offset_s8  <= offset_s7;
+    a_a_spp_s9 <= gain_s8 * a_spp_s8;
+    b_b_s9     <= b_b;
+    b_u_s9     <= b_u;
+    a_spc_s9   <= a_spc_s8;
+    gain_s9    <= gain_s8;
+    offset_s9  <= offset_s8;
   end
 
   // E + lambda R
   // E = 4096 Scc - 128 a Spc + a (a Spp) + 2^20 b^2 - 128 b u, taken modulo 2^47 like the cost field.
-  logic [29:0] lam_r_s9;
-  logic        valid_s9;
+  logic [29:0] lam_r_s10;
+  logic        valid_s10;
   logic [46:0] cost_next;
 
-  assign lam_r_s9 = lane_a_stage[9] ? b_lam_r : a_lam_r;
-  assign valid_s9 = lane_a_stage[9] ? b_valid : a_valid;
+  assign lam_r_s10 = lane_a_stage[10] ? b_lam_r : a_lam_r;
+  assign valid_s10 = lane_a_stage[10] ? b_valid : a_valid;
 
-  assign cost_next = {11'd0, scc, 12'd0} + {9'd0, a_a_spp_s8} + {9'd0, b_b_s8, 20'd0} + {17'd0, lam_r_s9}
-                   - {9'd0, a_spc_s8, 7'd0} - {{7{b_u_s8[32]}}, b_u_s8, 7'd0};
+  assign cost_next = {11'd0, scc, 12'd0} + {9'd0, a_a_spp_s9} + {9'd0, b_b_s9, 20'd0} + {17'd0, lam_r_s10}
+                   - {9'd0, a_spc_s9, 7'd0} - {{7{b_u_s9[32]}}, b_u_s9, 7'd0};
 
   always_ff @(posedge fit_clk) begin
-    if (lane_a_stage[8]) begin
-      a_cost   <= cost_next;
-      a_gain   <= gain_s8;
-      a_offset <= offset_s8;
-    end
     if (lane_a_stage[9]) begin
+      a_cost   <= cost_next;
+      a_gain   <= gain_s9;
+      a_offset <= offset_s9;
+    end
+    if (lane_a_stage[10]) begin
       b_cost   <= cost_next;
-      b_gain   <= gain_s8;
-      b_offset <= offset_s8;
+      b_gain   <= gain_s9;
+      b_offset <= offset_s9;
     end
   end
 
@@ -305,26 +326,26 @@ module bme_fit (
       a_ok <= 1'b0;
       b_ok <= 1'b0;
     end else begin
-      if (lane_a_stage[8]) begin
-        a_ok <= valid_s9;
-      end
       if (lane_a_stage[9]) begin
-        b_ok <= valid_s9;
+        a_ok <= valid_s10;
+      end
+      if (lane_a_stage[10]) begin
+        b_ok <= valid_s10;
       end
     end
   end
 
-  assign done = lane_a_stage[9];
+  assign done = lane_a_stage[10];
 
   // Lane sums stability
-  // Each lane's sums are read again in stages 2, 7 and 9, so they must hold from start until done. The
+  // Each lane's sums are read again in stages 2, 7 and 10, so they must hold from start until done. The
   // comparison is by identity because an invalid lane's sums stay unknown until it first takes a pass.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      if (|lane_a_stage[8:1]) begin
+      if (|lane_a_stage[9:1]) begin
         lane_a_held : assert ({a_sp, a_spp, a_spc, a_lam_r, a_valid} === $past({a_sp, a_spp, a_spc, a_lam_r, a_valid}));
       end
-      if (|lane_a_stage[9:2]) begin
+      if (|lane_a_stage[10:2]) begin
         lane_b_held : assert ({b_sp, b_spp, b_spc, b_lam_r, b_valid} === $past({b_sp, b_spp, b_spc, b_lam_r, b_valid}));
       end
       if (|lane_a_stage) begin

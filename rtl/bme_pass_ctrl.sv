@@ -1,8 +1,8 @@
 // Block and pass sequencing for the search.
-// A pass reads in 64 consecutive cycles, a quarter of a block row each, and the next pass reads 19 cycles
+// A pass reads in 64 consecutive cycles, a quarter of a block row each, and the next pass reads 20 cycles
 // after the last of them, once the lanes, the fits and the compare are through. Each pass is prepared in
-// turnaround cycle 17 (or as soon as a waiting block can start) and its addresses are formed in the cycle
-// after, so that a refinement pass can be centred on the best pair that the compare registers in cycle 17.
+// turnaround cycle 18 (or as soon as a waiting block can start) and its addresses are formed in the cycle
+// after, so that a refinement pass can be centred on the best pair that the compare registers in cycle 18.
 module bme_pass_ctrl #(
   parameter int LANES = 8
 ) (
@@ -119,12 +119,12 @@ module bme_pass_ctrl #(
 
   assign row_ok = fill_row_tgl == new_tgl && {1'b0, fill_strips} >= {1'b0, new_n} + 10'd7;
 
-  // The result of the block ending now is pushed in cycle 18, so it counts against the queue here.
+  // The result of the block ending now is pushed in cycle 19, so it counts against the queue here.
   assign res_ok = turning ? res_count == 2'd0 : res_count <= 2'd1;
 
-  assign try_block   = (turning && tc == 5'd17 && last_pass) || idle;
+  assign try_block   = (turning && tc == 5'd18 && last_pass) || idle;
   assign start_block = try_block && ctx_ready && row_ok && res_ok;
-  assign next_pass   = turning && tc == 5'd17 && !last_pass;
+  assign next_pass   = turning && tc == 5'd18 && !last_pass;
   assign next_idx    = pass_idx + 4'd1;
 
   always_ff @(posedge clk) begin
@@ -265,7 +265,7 @@ module bme_pass_ctrl #(
       end
     end else if (turning) begin
       tc <= tc + 5'd1;
-      if (tc == 5'd18) begin
+      if (tc == 5'd19) begin
         turning <= 1'b0;
       end
     end
@@ -396,14 +396,14 @@ module bme_pass_ctrl #(
       res_row_id    <= '0;
     end else begin
       fit_start   <= turning && tc == 5'd5;
-      cmp_start   <= turning && tc == 5'd15;
+      cmp_start   <= turning && tc == 5'd16;
       blk_done    <= reading && r == 6'd63 && last_pass;
       blk_release <= '0;
       res_push    <= 1'b0;
-      if (turning && tc == 5'd15 && last_pass) begin
+      if (turning && tc == 5'd16 && last_pass) begin
         blk_release[ctx_entry] <= 1'b1;
       end
-      if (turning && tc == 5'd17 && last_pass) begin
+      if (turning && tc == 5'd18 && last_pass) begin
         res_push      <= 1'b1;
         res_row_start <= blk_row_start;
         res_row_id    <= blk_row_id;

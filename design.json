@@ -69,7 +69,8 @@
       "+test=registers +seed=6",
       "+test=range +seed=7",
       "+test=status",
-      "+test=late_seeds +seed=8"
+      "+test=late_seeds +seed=8",
+      "+test=restart +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -171,6 +171,13 @@ module bme_tb;
   int late_results;
   int late_delay;
   longint late_until;
+  int late_current_block;
+  int late_current_results;
+  int late_current_delay;
+  longint late_current_until;
+  int hold_seed_row;
+  int hold_seed_block;
+  int restart_row[3];
   int row_case;
   bit row_case_met;
   int row_gate_key;
@@ -356,8 +363,16 @@ module bme_tb;
     end
   endfunction
 
-  // Late seeds: a block's first seed waits for the result of the block before it, or of the
-  // one before that, and then for a random delay
+  function automatic int block_index(beat_t beat);
+    int index;
+    index = beat.block;
+    for (int r = 0; r < beat.row; r++)
+      index += rows[r].blocks;
+    return index;
+  endfunction
+
+  // Late seeds: a block's first seed waits for the result of the block two or three before
+  // it, and then for a random delay
   function automatic bit seed_allowed();
     beat_t beat;
     int index;
@@ -366,11 +381,11 @@ module bme_tb;
     beat = seed_stream.beats[0];
     if (!rows[beat.row].released || !row_gate_open(2, beat))
       return 0;
+    if (beat.row == hold_seed_row && beat.block == hold_seed_block && !beat.first)
+      return 0;
     if (!late_seeds || !beat.first)
       return 1;
-    index = beat.block;
-    for (int r = 0; r < beat.row; r++)
-      index += rows[r].blocks;
+    index = block_index(beat);
     if (late_block != index) begin
       late_block = index;
       late_results = index - 1 - int'($urandom_range(1));
@@ -383,6 +398,39 @@ module bme_tb;
       late_until = cycle + late_delay;
     end
     return cycle >= late_until;
+  endfunction
+
+  function automatic void skip_to_row(tb_stream stream, int row);
+    while (stream.beats.size() > 0 && !(stream.beats[0].marker && stream.beats[0].row == row))
+      stream.beats.delete(0);
+  endfunction
+
+  // Late current blocks: in the late-seeds run two in three blocks after the first of their row
+  // also hold back their top row until the result of the block before it and a random delay.
+  // Their seeds are then usually in, so such a block waits for nothing but its current samples.
+  function automatic bit current_allowed();
+    beat_t beat;
+    int index;
+    beat = current_stream.beats[0];
+    if (!late_seeds || !beat.first)
+      return 1;
+    index = block_index(beat);
+    if (late_current_block != index) begin
+      late_current_block = index;
+      late_current_results = 0;
+      late_current_delay = 0;
+      if (beat.block > 0 && $urandom_range(2) > 0) begin
+        late_current_results = index;
+        late_current_delay = $urandom_range(300);
+      end
+      late_current_until = -1;
+    end
+    if (late_current_until < 0) begin
+      if (results_checked < late_current_results)
+        return 0;
+      late_current_until = cycle + late_current_delay;
+    end
+    return cycle >= late_current_until;
   endfunction
 
   // Row boundaries. In the first case the current-block and seed ports hold back the last
@@ -509,6 +557,25 @@ module bme_tb;
     if (core_low_edges == 0 && result_waiting && (res_valid_seen !== 1'b1 || res_data_seen !== result_held))
       fail("res_valid fell or res_data changed before res_ready");
 
+    // A sender that starts again after a core reset withdraws its beat and skips to the marker
+    // of a later row, once the reset has reached the ports
+    if (core_low_edges >= RESET_SETTLE_EDGES) begin
+      if (restart_row[0] >= 0) begin
+        skip_to_row(reference_stream, restart_row[0]);
+        ref_valid = 0;
+      end
+      if (restart_row[1] >= 0) begin
+        skip_to_row(current_stream, restart_row[1]);
+        cur_valid = 0;
+      end
+      if (restart_row[2] >= 0) begin
+        skip_to_row(seed_stream, restart_row[2]);
+        seed_valid = 0;
+      end
+      for (int s = 0; s < 3; s++)
+        restart_row[s] = -1;
+    end
+
     // Reference sender
     holding = ref_valid === 1'b1 && !reference_taken;
     if (reference_stream.offer(holding, senders_on && reference_stream.beats.size() > 0
@@ -528,7 +595,7 @@ module bme_tb;
     // Current-block sender
     holding = cur_valid === 1'b1 && !current_taken;
     if (current_stream.offer(holding, senders_on && current_stream.beats.size() > 0
-                             && row_gate_open(1, current_stream.beats[0]))) begin
+                             && row_gate_open(1, current_stream.beats[0]) && current_allowed())) begin
       if (!holding) begin
         beat = current_stream.beats[0];
         cur_data = beat.data[127:0];
@@ -546,6 +613,11 @@ module bme_tb;
     if (seed_stream.offer(holding, senders_on && seed_allowed())) begin
       if (!holding)
         seed_data = seed_stream.beats[0].data[63:0];
+
+      // The port cannot know whether the first seed it takes after a core reset starts a block,
+      // so a later seed loses its row-start bit while it may become that first seed
+      if (!seed_stream.beats[0].first && (core_low_edges > 0 || take_pending[2]))
+        seed_data[34] = 0;
       seed_valid = 1;
     end else begin
       seed_valid = 0;
@@ -908,6 +980,7 @@ module bme_tb;
   endtask
 
   task automatic row_boundary_resets();
+    int target;
     for (int c = 1; c <= 2; c++) begin
       row_case = c;
       wait (row_case_met);
@@ -917,9 +990,50 @@ module bme_tb;
       $display("core reset with markers of rows %0d %0d %0d taken", last_marker[0], last_marker[1], last_marker[2]);
       core_reset_pulse(random_between(45, 80));
       row_case = 0;
+
+      // A result must come from the row where the streams met before the next reset
       wait (expect_known);
+      target = results_checked + 1;
+      wait (results_checked >= target);
     end
     row_case = 3;
+  endtask
+
+  // Core resets after which a sender starts again at a later row. The streams must meet at
+  // the row of the sender that went furthest.
+  task automatic restart_resets();
+    int target;
+    int meet;
+    int stream;
+
+    // The seed sender stops after the first seed of row 1's first block, so the reset finds
+    // the port inside a block. The sender then starts again two rows on, at row 3.
+    target = rows[0].blocks;
+    wait (results_checked >= target);
+    repeat (300) @(posedge core_clk);
+    restart_row[2] = 3;
+    core_reset_pulse(random_between(45, 80));
+    hold_seed_row = -1;
+
+    // The seed sender starts again seven rows ahead of the others, the most that row ids can
+    // tell apart. The others then work up through ids 5, 6 and 7 towards 12.
+    wait (expect_known);
+    meet = expect_row;
+    wait (expect_row > meet);
+    repeat ($urandom_range(300)) @(posedge core_clk);
+    restart_row[2] = meet + 9;
+    core_reset_pulse(random_between(45, 80));
+
+    // The reference or current sender starts again one to six rows ahead
+    wait (expect_known);
+    meet = expect_row;
+    wait (expect_row > meet);
+    repeat ($urandom_range(300)) @(posedge core_clk);
+    stream = $urandom_range(1);
+    restart_row[stream] = meet + 2 + random_between(1, 6);
+    if (restart_row[stream] >= rows.size())
+      fail("the restart run has too few rows");
+    core_reset_pulse(random_between(45, 80));
   endtask
 
   // Back-pressure that changes every few hundred cycles
@@ -1005,6 +1119,9 @@ module bme_tb;
     first_seeds_taken = 0;
     late_seeds = 0;
     late_block = -1;
+    late_current_block = -1;
+    hold_seed_row = -1;
+    hold_seed_block = -1;
     row_case = 0;
     row_case_met = 0;
     row_gate_key = -1;
@@ -1019,6 +1136,7 @@ module bme_tb;
       await_marker[s] = 0;
       take_pending[s] = 0;
       last_marker[s] = -1;
+      restart_row[s] = -1;
     end
     reference_stream = new();
     current_stream = new();
@@ -1108,9 +1226,16 @@ module bme_tb;
       end
       "late_seeds": begin
         late_seeds = 1;
-        row_count = 3;
+        row_count = 4;
         fewest = 4;
         most = 4;
+      end
+      "restart": begin
+        row_count = 22;
+        fewest = 1;
+        most = 2;
+        hold_seed_row = 1;
+        hold_seed_block = 0;
       end
       default: fail($sformatf("unknown test %s", test));
     endcase
@@ -1118,6 +1243,8 @@ module bme_tb;
     if (generator.error != "")
       fail(generator.error);
     rows = generator.rows;
+    if (test == "restart")
+      rows[1].least_seeds(0, 2);
     foreach (rows[r])
       rows[r].push_beats(reference_stream.beats, current_stream.beats, seed_stream.beats);
 
@@ -1141,13 +1268,14 @@ module bme_tb;
         "registers": register_program();
         "apb_reset": apb_reset_program();
         "status": status_program();
-        "backpressure", "core_reset", "row_reset", "late_seeds": idle_program();
+        "backpressure", "core_reset", "row_reset", "late_seeds", "restart": idle_program();
         default: release_rows(test == "random");
       endcase
       case (test)
         "backpressure": vary_pressure();
         "core_reset": mid_row_resets();
         "row_reset": row_boundary_resets();
+        "restart": restart_resets();
         default: ;
       endcase
     join_none

@@ -94,6 +94,19 @@ package bme_tb_pkg;
       end
     endfunction
 
+    // Flat with scattered samples a little off the level, about count of them in every 16x16
+    // area, so that lanes see small fit denominators
+    function void fill_sparse(int reference, int level, int count);
+      int y;
+      int x;
+      fill_flat(reference, level);
+      for (int k = 0; k < count * strips() * 4; k++) begin
+        y = $urandom_range(WINDOW_ROWS - 1);
+        x = $urandom_range(16 * strips() - 1);
+        picture[reference][y][x] = 8'(clip_sample(level + random_between(-2, 2)));
+      end
+    endfunction
+
     function void copy_window(int from, int to);
       for (int y = 0; y < WINDOW_ROWS; y++)
         for (int x = 0; x < 16 * strips(); x++)
@@ -114,7 +127,10 @@ package bme_tb_pkg;
       return item;
     endfunction
 
-    // Seeds as sent, with random filler in the bits that the format leaves unused
+    // Seeds as sent, with random filler in the bits that the format leaves unused. The row id
+    // counts only on a row's first seed and the row-start bit only on a block's first seed, so
+    // every other seed carries the next row's id, and every later seed the row-start bit too.
+    // They then look like the next marker to a port that loses track of its blocks.
     function void add_seed(bme_block item, int mvx, int mvy, int reference);
       logic [63:0] word;
       word = {$urandom(), $urandom()};
@@ -122,8 +138,21 @@ package bme_tb_pkg;
       word[31:16] = 16'(mvy);
       word[32] = 1'(reference);
       word[33] = 0;
-      word[34] = 0;
+      word[34] = item.seeds.size() > 0;
+      word[39:36] = 4'(number + 1);
       item.seeds.push_back(word);
+    endfunction
+
+    // Adds seeds near the first one until block n has at least count of them
+    function void least_seeds(int n, int count);
+      bme_block item;
+      item = block[n];
+      while (item.seeds.size() < count) begin
+        item.seeds[item.seeds.size() - 1][33] = 0;
+        add_seed(item, int'($signed(item.seeds[0][15:0])) + random_between(-3, 3),
+                 int'($signed(item.seeds[0][31:16])) + random_between(-2, 2), int'(item.seeds[0][32]));
+      end
+      close_seeds(n);
     endfunction
 
     function void close_seeds(int n);
@@ -363,7 +392,7 @@ package bme_tb_pkg;
       row = new(rows.size(), blocks);
       low = random_between(0, 100);
       high = random_between(low + 60, 255);
-      case ($urandom_range(9))
+      case ($urandom_range(10))
         0: begin
           row.fill_flat(0, $urandom_range(255));
           row.fill_flat(1, $urandom_range(255));
@@ -375,6 +404,10 @@ package bme_tb_pkg;
         2, 3: begin
           row.fill_smooth(0, low, high, 1);
           row.copy_window(0, 1);
+        end
+        10: begin
+          row.fill_sparse(0, random_between(20, 235), random_between(1, 3));
+          row.fill_sparse(1, random_between(20, 235), random_between(1, 3));
         end
         default: begin
           row.fill_smooth(0, low, high, 1);
@@ -460,6 +493,9 @@ package bme_tb_pkg;
               row.fill_smooth(1, number_at(words, 2), number_at(words, 3), number_at(words, 4));
           end
           row.blocks = 0;
+        end else if (words[0] == "spot") begin
+          row.picture[number_at(words, 1) % 2][number_at(words, 2) % WINDOW_ROWS][number_at(words, 3) % MAX_COLUMNS]
+            = 8'(number_at(words, 4));
         end else if (words[0] == "block") begin
           item = row.add_block();
           row.blocks = row.block.size();
@@ -467,6 +503,12 @@ package bme_tb_pkg;
           if (words[1] == "flat") begin
             current_flat(item, number_at(words, 2));
             position = 3;
+          end else if (words[1] == "band") begin
+            current_flat(item, number_at(words, 2));
+            for (int i = BLOCK_SIZE - number_at(words, 3); i < BLOCK_SIZE; i++)
+              for (int j = 0; j < BLOCK_SIZE; j++)
+                item.current[i][j] = 8'(clip_sample(number_at(words, 2) + number_at(words, 4)));
+            position = 5;
           end else if (words[1] == "noise") begin
             current_noise(item);
           end else begin

@@ -8,9 +8,9 @@ below shows its failing case, and the fix is now part of *BME design plan* and *
 review of the amended plan found S1 to S5.
 
 Tests are the bench runs named by their plusarg, or a step of synthesis or layout. Every bench run
-named below passes on the RTL, in Verilator and in the four-state simulator (all 11 runs of the
-testbench). The runs on the netlists, the RVT trial, the first full route and the check of the
-abstract have not been run yet.
+named below passes on the RTL, in Verilator and in the four-state simulator (all 12 runs of the
+testbench). The runs on the netlists, the first full route and the check of the abstract have not
+been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ abstract have not been run yet.
      - high
      - Row-start markers on the reference and current ports and on a row's first seed. After a core
        reset each input takes and drops beats until its marker.
-     - test=core_reset
+     - test=core_reset, test=restart
      - passed
    * - R2
      - When apb_rst_n is released after the core has raised a snapshot request, the APB side waits
@@ -61,12 +61,12 @@ abstract have not been run yet.
      - A fit unit for each lane is 7,500 to 10,500 cells. Eight lanes then reach 106,000 to 130,000
        cells, and fewer lanes cannot give 48 pairs in 510 cycles.
      - high
-     - One pipelined fit unit serves two lanes in a 19-cycle turnaround. E uses u, which removes the
-       b Sc product, and each lane forms lambda R during its reads.
+     - One pipelined fit unit serves two lanes within the 20-cycle turnaround. E uses u, which
+       removes the b Sc product, and each lane forms lambda R during its reads.
      - the cell count of each unit at the first synthesis, and the block rate in test=workload
      - The first synthesis gave 66,603 cells, 27,405 of them in the four fit units. A fit unit
        synthesized alone takes 7,300 to 7,700 cells, against 4,500 planned. test=workload measures
-       492 cycles.
+       498 cycles.
    * - R6
      - With d0 = 1 and d1 = 2 the seed (3, 13) into reference 0 gives the pair ((3, 13), (6, 24)),
        and a later pass that moves reference 1 by dy = +1 puts every lane at mv1y = 25, outside the
@@ -87,10 +87,13 @@ abstract have not been run yet.
      - The deepest one-cycle stages of the fit take about 670 to 700 ps in LVT and 850 to 880 ps in
        RVT at SS, and a recovery that moves no cell cannot shift them into the spare turnaround cycle.
      - medium
-     - The spare cycle is spent in the RTL before freeze on the deepest stage, and a trial that prefers
-       RVT must show 35% RVT with timing met.
-     - RVT trial before RTL freeze
-     - not yet run
+     - The spare cycle is spent on fit stage 7. The products a Sp, a Spp and a Spc are formed in two
+       registered parts, for gain bits [3:0] and [6:4], and the next stage adds them and forms u and
+       b. The turnaround is then exactly 20 cycles, and a block takes 498 cycles at P = 6.
+     - the RVT trial of the run record *RVT trial and the spare turnaround cycle*, and test=workload
+     - run. Before the split all 38 failing endpoints of the trial lay in fit stage 7. After it the
+       trial places at 56.6% RVT and meets timing after the clock-tree repair with 60.2% RVT (not
+       routed). test=workload measures 498 cycles.
    * - R9
      - With window 0 in the north row of macros, window 1 in the south and the parity select east of
        the band, about 1,270 wires cross the band's east column on M6, about 90% of its tracks.
@@ -118,7 +121,7 @@ abstract have not been run yet.
      - high
      - Each marker carries a row id. The three streams hold their markers until all have one, and a
        stream whose row is behind drops it. Results carry res_row_start and res_row_id.
-     - test=row_reset
+     - test=row_reset, test=restart
      - passed
    * - S2
      - When the seeds of block n + 1 are late, that block is neither active nor waiting as block n

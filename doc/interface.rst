@@ -251,15 +251,18 @@ Bits       Content
 31:16      mvy, signed
 32         reference r that the vector points into
 33         last seed of the block
-34         set on the first seed of a row's first block, 0 on every other
-           seed
-39:36      row id, read only when bit 34 is set on a first seed
+34         row start, set on the first seed of a row's first block and 0
+           on the first seed of every other block, ignored on later seeds
+39:36      row id, read only when bit 34 is set on a block's first seed
 other      ignored
 =========  ===============================================================
 
 A block has one to four seeds and ends at the seed with bit 33 set. The first seed gives the block's
-predictor. After a core reset the block finds a row start by bit 34 alone. Seeds beyond the first
-min(4, PASSES) of a block, a fifth or later seed sent in error included, are taken and dropped.
+predictor. Seeds other than a row's first may carry any row id. After a core reset the block finds a
+row start by bit 34 alone, and it takes the first seed that it receives as a block's first seed. A
+sender that is in mid-block at the reset must therefore send that seed with bit 34 low. Seeds beyond
+the first min(4, PASSES) of a block, a fifth or later seed sent in error included, are taken and
+dropped.
 
 Result
 ~~~~~~
@@ -290,13 +293,16 @@ returns one result for each block of the row, in order, and the first one has re
 A row holds at most 505 blocks (511 strips). If the streams disagree on N for a row, the block's
 behaviour is undefined until the next core reset.
 
-At a row start each input port stops at its marker beat. It may take the marker beat itself, but takes
-no later beat until all three ports have reached their markers. The rule that releases them, and that
-drops a row on a stream that has fallen behind, is in *BME design plan*, section Rows and stream
-alignment. In normal traffic the markers only wait for each other. After a core reset each input port
-takes and drops beats until its marker. Results resume at the latest row among the first markers
-that the three ports take after the reset ends, and the first result after the reset has
-res_row_start high.
+At a row start each input port stops at its marker beat. Each input port has a three-entry queue behind
+a registered ready, and the marker beat waits at the head of that queue while up to two more beats of
+the same stream are taken into it. A sender therefore sees ready stay high for up to two beats after
+the marker, and then low until the marker is released or its row dropped. The rule that releases the
+markers, and that drops a row on a stream that has fallen behind, is in *BME design plan*, section Rows
+and stream alignment. When a stream is told to drop its row, the beats queued behind its marker are
+dropped with the rest of the row. In normal traffic the markers only wait for each other. After a core
+reset each input port takes and drops beats until its marker. Results resume at the latest row among
+the first markers that the three ports take after the reset ends, and the first result after the reset
+has res_row_start high.
 
 A stream that drops beats keeps its ready high while it does so. Blocks whose beats were dropped give
 no result.

@@ -98,8 +98,8 @@ bme_sram_128x64, bme_sram_64x64, bme_clock_gate, bme_sync and bme_reset_sync. Th
 synchronizers are u_core_rst_sync and u_apb_rst_sync.
 
 The lane count is the parameter LANES (4 to 10). Lanes 2f and 2f + 1 share fit unit f, which makes
-(LANES + 1) / 2 fit units, and with an odd count the last unit serves one lane. A pass takes 82
-cycles (see Pass turnaround), so six passes take 492 cycles, and 48 pairs in 510 cycles need at least
+(LANES + 1) / 2 fit units, and with an odd count the last unit serves one lane. A pass takes 83
+cycles (see Pass turnaround), so six passes take 498 cycles, and 48 pairs in 510 cycles need at least
 8 lanes. We keep LANES at 8. A ninth lane adds a lane and a fit unit, about 9,700 synthesized cells,
 and would give about 83,000 placed cells before the clock tree and hold buffers (est.). At 8 lanes we
 expect about 76,000 placed cells after them (est.), which is nearer the 80,000 that the
@@ -218,7 +218,8 @@ As an example, if every current sample is its bi-average plus 3, then num = den 
 u = 49,152 and b = 3, and E = 0. A block whose p is the same everywhere has den = 0 and takes a = 64.
 
 The widths below are the ones that the values need. The RTL was checked against an integer model of
-the fit on 4.4 million lane results, and E reached its bound there. The magnitudes of num and den
+the fit on 4.4 million lane results, and E reached its bound there. After fit stage 7 was split (see
+Pass turnaround) the same check passed again on 800,010 lane results. The magnitudes of num and den
 are largest when half of the samples are 0 and the other half 255.
 
 .. list-table:: Widths
@@ -334,8 +335,9 @@ Pass turnaround
 
 The specification bounds a pass's turnaround at 20 cycles, from its last window read to the first
 read of the next pass. The fit, with its division and wide multiplies, sits inside that loop and is
-pipelined. One fit unit takes the sums of its first lane (A) in cycle 6 and those of its second lane
-(B) in cycle 7, and lane B stays one cycle behind to the end. Cycle 0 is the last read of a pass.
+pipelined in ten stages. One fit unit takes the sums of its first lane (A) in cycle 6 and those of its
+second lane (B) in cycle 7, and lane B stays one cycle behind to the end. Cycle 0 is the last read of
+a pass.
 
 =======  ==============================================================
 Cycle    Step
@@ -352,29 +354,35 @@ Cycle    Step
 7        dividend 128 num + den and divisor 2 den (lane A), lane B enters
 8 to 11  division for a (bit 6 and the clip, then two quotient bits a
          cycle), then the cases den = 0 and num <= 0
-12       u, b, a Spp and a Spc
-13       a (a Spp), b^2 and b u
-14       E + LAMBDA R registered (lane A, lane B in 15)
-16       compare across the lanes, and after a block's last pass its
+12       a Sp, a Spp and a Spc, each as two registered parts for gain
+         bits [3:0] and [6:4]
+13       the parts added, u and the rounding of b
+14       a (a Spp), b^2 and b u
+15       E + LAMBDA R registered for lane A
+16       E + LAMBDA R registered for lane B, fit done
+17       compare across the lanes, and after a block's last pass its
          context entry and current-buffer half are released
-17       compare against the best so far, next pass or next block
+         (blk_release)
+18       compare against the best so far, next pass or next block
          chosen
-18       next centre and read address, and after a block's last pass
+19       next centre and read address, and after a block's last pass
          its result is pushed into the result queue
-19       first read of the next pass
+20       first read of the next pass
 =======  ==============================================================
 
-The next pass thus reads in cycle 19, and passes start 82 cycles apart (64 reads and 18 cycles
-without a read). The first pass of the next block follows the same loop, and a block that follows
-another without a stall takes 82 P cycles, 492 at P = 6. The workload run of the testbench measures
-the longest interval between consecutive results within a row, and it measured 492 cycles
-(bench_block_cycles). Had the next read come in cycle 20, at the bound, a pass would take 83 cycles
-and a block 498, which still meets 510.
+The next pass reads in cycle 20, so the turnaround is exactly at the bound, and passes start 83 cycles
+apart (64 reads and 19 cycles without a read). The first pass of the next block follows the same loop,
+and a block that follows another without a stall takes 83 P cycles, 498 at P = 6. The workload run of
+the testbench measures the longest interval between consecutive results within a row, and it
+measured 498 cycles (bench_block_cycles).
 
-The spare cycle below the bound goes, before RTL freeze, to the stage that placed timing shows
-deepest. The leakage recovery can then stay a pure Vt swap (see Vt strategy).
+The loop used to have one cycle to spare, with the three gain products formed whole and u and b
+behind them in cycle 12. A placement that prefers RVT cells failed only in that stage, so the spare
+cycle went to splitting it (design review R8, and the run record *RVT trial and the spare turnaround
+cycle*). The split adds 157 registers to each fit unit. No cycle is left, and any further stage in the
+loop would break the bound.
 
-A block starts in cycle 17 of the previous block's last pass, or at once when the search is idle,
+A block starts in cycle 18 of the previous block's last pass, or at once when the search is idle,
 and only if its context is ready, the fill allows its first read (see Fill rule) and the result
 queue will have room when the block ends.
 
@@ -419,10 +427,13 @@ Each stream marks the first beat of a row and carries a row number modulo 16 wit
 cur_row_id on the top row of the row's first block, and the row-start bit and row id of a row's first
 seed). The unit bme_row_align pairs the markers.
 
-* Each input unit stops at a beat that carries its marker, holds it (ready low) and presents the row id.
+* Each input unit stops at a beat that carries its marker, holds it at the head of its three-entry
+  queue and presents the row id. The port takes up to two more beats of the stream into the queue
+  behind the marker, and then ready falls.
 * When all three hold a marker and the ids are equal, all three are released into the row.
 * A stream whose id is behind another's, that is (other - own) mod 16 is 1 to 7, drops its row. It
-  consumes the marker beat and every beat up to its next marker, while the others keep holding.
+  consumes the marker beat, the beats queued behind it and every later beat up to its next marker,
+  while the others keep holding.
 * Two ids exactly 8 apart leave neither stream behind. The current-block and seed streams then drop
   rows until they reach the reference stream's row, so the decision cannot repeat for ever.
 
@@ -434,8 +445,9 @@ carries its marker, and then joins the alignment. The three streams thus meet ag
 row start whatever state the senders were in, and results resume at the latest row among the first
 markers that the three ports take after the reset ends. The seeder takes the first seed after the
 reset as the first seed of a block, and it recognises a marker only on what it takes for a first
-seed. If the sender was in mid-block, a later seed is taken for a first seed. That is why *BME
-interface* allows bit 34 only on the first seed of a row's first block.
+seed. On any later seed of a block the row-start bit and the row id are ignored. If the sender was in
+mid-block, though, a later seed is taken for a first seed, and that is why *BME interface* asks for
+the row-start bit to be low on such a seed.
 
 Here is the case that made the row ids necessary. The reference port has just taken the marker of
 row 5 when core_rst_n is asserted, but the current and seed ports are still in the last block of
@@ -732,10 +744,12 @@ with the leakage at the TT corner before and after.
 The first placement has 56.2% RVT, 30.5% LVT and 13.3% SLVT cells. The closed and recovered
 databases, and their leakage, have not been measured yet.
 
-The RVT floor lands on the deepest stages of the pass loop, and a swap alone cannot move logic into
-the spare turnaround cycle. Before RTL freeze we therefore spend that cycle on the deepest stage that
-placed timing shows, and run a trial synthesis and placement that prefers RVT. It must show 35% RVT
-with timing met.
+The RVT floor lands on the deepest stages of the pass loop, and a swap alone cannot move logic across
+a register. Before RTL freeze we therefore ran a synthesis and placement that prefers RVT, and spent
+the spare turnaround cycle on the stage where it failed (see Pass turnaround). Before the split all 38
+failing endpoints of that trial lay in fit stage 7. After it the trial places at 56.6% RVT and meets
+timing after the clock-tree repair with 60.2% RVT and 10.5% SLVT. The trial was not routed, and the
+run record *RVT trial and the spare turnaround cycle* gives its figures.
 
 
 Margins
@@ -749,11 +763,11 @@ Margins
      - Derivation
      - Margin
    * - Block rate
-     - 492 cycles (workload run) against 510
-     - 18 cycles (3.5%)
+     - 498 cycles (workload run) against 510
+     - 12 cycles (2.4%)
    * - Picture rate
-     - 1.2 GHz / (492 x 32,400 blocks x 60) for 4K at 60 pictures a second
-     - 1.25 times real time
+     - 1.2 GHz / (498 x 32,400 blocks x 60) for 4K at 60 pictures a second
+     - 1.24 times real time
    * - SRAM read path
      - 218 ps x 1.1 = 240 ps (est.) of 808 ps after uncertainty
      - 568 ps for the parity select and wire to the row register
@@ -772,7 +786,7 @@ Verification
 ------------
 
 A reference model in model/ follows this plan, and the self-checking testbench in tb/ is written from
-it and from *BME interface* by someone other than the RTL's author. It has 11 runs, chosen with the
+it and from *BME interface* by someone other than the RTL's author. It has 12 runs, chosen with the
 plusarg test.
 
 ==============  ==========================================================================
@@ -788,9 +802,56 @@ apb_reset       APB resets during traffic
 registers       register changes and errors
 range           vectors at the range limits
 status          STATUS after traffic stops
-late_seeds      seeds that arrive late
+late_seeds      seeds that arrive late, and current blocks held back behind the previous
+                block's result
+restart         the seed sender stops in mid-row and the core is reset, and a sender starts
+                again one or more rows later (up to seven ahead) while the other streams pass
+                the rows between
 ==============  ==========================================================================
 
-All 11 runs pass on the RTL, both in Verilator and in the four-state simulator. Project scripts cover
+The testbench fills the seed bits that the format ignores with misleading values. Every seed after a
+row's first carries the next row's id, and every seed after a block's first has bit 34 set, except
+one that may be the first seed taken after a core reset. A port that lost track of block boundaries
+would therefore take a false marker, and the reset and restart runs rely on this.
+
+All 12 runs pass on the RTL, both in Verilator and in the four-state simulator. Project scripts cover
 the scan shift through each chain, a four-state reset check, the Vt mix, and the floorplan and scan
 settings in CI. The design review and the run that covers each finding are in *BME design review*.
+
+Sign-off draws mutants from the RTL. In its default draw, which CI runs, and in the draw of seed 2
+the runs catch 27 of 30 mutants over all modules (26 are required), and 18 and 20 of 20 in control
+logic (14 are required). The survivors of both draws are listed below. All but the last change
+nothing that this plan or *BME interface* fixes at the ports. The draw of seed 1 catches only 23 of
+30 and 16 of 20, and its survivors have not been answered yet.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Why no run fails
+   * - First stage of u_apb_in_reset_sync in bme_block_ctx, which brings the APB reset into
+       core_clk, inverted
+     - The core then raises its status request when the APB reset starts instead of when it ends.
+       The APB side answers the request once it leaves reset, so STATUS is still resent within its
+       lag.
+   * - Bit 0 of window 1's base_x, the first column of a pass, inverted at its hold flop
+     - The bit toggles while it holds, but it is read only at even distances from its load, where
+       it equals the loaded value.
+   * - Spp of lane 5 accumulating without stage_valid[5]
+     - The extra additions come only at the edges that the lane's gate passes before the pass's
+       first sum, which reloads Spp.
+   * - fix_y loaded in every cycle instead of when a pass is prepared
+     - Its source changes only in the cycle in which fix_y is loaded anyway.
+   * - turning inverted in its hold path while a pass reads
+     - The flag then toggles during the reads, while the turnaround count stands at 0, 19 or 20,
+       which no turnaround step decodes.
+   * - core_rst left out of the gate on cur_ready
+     - The port's own ready register is cleared by the same reset one cycle later, so cur_ready
+       falls as if the reset synchronizer had taken the later of the two edges that *BME
+       interface* allows.
+   * - Bit 8 of the block number n stuck at 0 in its increment
+     - From block 257 of a row the start check compares the fill's strip count with a block
+       number 256 too low, and a block can start before its strips are written if the reference
+       port lags. No run has a row that long (the longest, in the workload run, has 24 blocks, and
+       a 4K row has 240), so this is a known gap in the testbench.

@@ -10,13 +10,32 @@ proc read_libraries {} {
 }
 
 proc read_slow_liberty {} {
-    global lib_dir vt_names sram_masters
+    global lib_dir sram_masters
+    foreach file [corner_liberty SS] { read_liberty $file }
+    foreach name $sram_masters { read_liberty $lib_dir/$name.lib }
+}
+
+# Cell Liberty of one corner, every flavour
+proc corner_liberty {corner} {
+    global lib_dir vt_names lib_releases
+    set files {}
     foreach vt $vt_names {
-        foreach group {AO INVBUF OA SEQ SIMPLE} {
-            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+        dict for {group release} $lib_releases {
+            lappend files [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*]
         }
     }
-    foreach name $sram_masters { read_liberty $lib_dir/$name.lib }
+    return $files
+}
+
+# Slow and fast corners together, for repair after the clock tree
+# The SRAMs have a typical view only, which serves both corners under the constraints' 10% derate.
+proc read_corner_liberty {} {
+    global lib_dir sram_masters repair_corners
+    define_corners {*}$repair_corners
+    foreach corner $repair_corners {
+        foreach file [corner_liberty $corner] { read_liberty -corner $corner $file }
+        foreach name $sram_masters { read_liberty -corner $corner $lib_dir/$name.lib }
+    }
 }
 
 proc read_constraints {} {
@@ -25,10 +44,10 @@ proc read_constraints {} {
     source $platform_dir/setRC.tcl
 }
 
-# Resume from the database of an earlier stage
-proc open_stage {name} {
+# Resume from the database of an earlier stage, at the slow corner or at both
+proc open_stage {name {corners slow}} {
     global build_dir
-    read_slow_liberty
+    if {$corners eq "both"} { read_corner_liberty } else { read_slow_liberty }
     read_db $build_dir/$name.odb
     read_constraints
 }

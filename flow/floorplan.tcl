@@ -55,6 +55,29 @@ set stack_gap [expr {($core_height - 3 * $macro_height) / 4}]
 if {$stack_gap < $macro_stack_gap_min} {
     error "core height $core_height um leaves $stack_gap um between SRAM rows, less than $macro_stack_gap_min"
 }
+
+# Pin access
+# The SRAM pins are 24 nm squares on M4 at the macro edge, and the macro's M4 supply bars stop 48 nm from
+# that edge. Where the M3 and M5 tracks fall across the pins decides whether the router reaches them without
+# crowding the bars: a column with an M5 track across its pins left 300 spacing faults, and one with an M5
+# track 1 nm past its pins on the bar side left 358. Each column therefore moves by less than the common
+# period of the M3 and M5 tracks, without overlapping its pair partner, until its pins stand at the phase
+# of the columns that routed clean (sram_pin_phase, from the die origin, where both track grids start).
+set pin_box [[lindex [[[$db findMaster fakeregfile_128x64] findMTerm "wdata_in\[0\]"] getMPins] 0] getBBox]
+set pin_width [expr {[$pin_box dx] / double($dbu)}]
+foreach {layer origin step} {M3 9 36 M5 12 48} {
+    lassign [[[ord::get_db_block] findTrackGrid [[$db getTech] findLayer $layer]] getGridPatternX 0] found count pitch
+    if {$found != $origin || $pitch != $step} {
+        error "$layer tracks start at $found nm every $pitch nm, where sram_pin_phase assumes $origin and $step"
+    }
+}
+# Eastward shift in dbu, under one period, that brings the pins of a column at x to their phase
+proc pin_shift {x orient} {
+    global dbu macro_width pin_width sram_pin_phase sram_pin_period
+    set pin_west [expr {round(($x + ($orient eq "MY" ? $macro_width - $pin_width : 0)) * $dbu)}]
+    expr {([dict get $sram_pin_phase $orient] - $pin_west) % $sram_pin_period}
+}
+
 set placed {}
 foreach slot $sram_slots {
     lassign $slot column row window bank
@@ -67,6 +90,17 @@ foreach slot $sram_slots {
     set pair [expr {($column - 1) / 2}]
     set x [expr {$core_margin + ($pair + 1) * $channel_width + 2 * $pair * $macro_width}]
     set x [expr {round($x / $site_width) * $site_width + ($column - 1) % 2 * $macro_width}]
+    set mirrored [expr {$column % 2 == 0}]
+    if {$mirrored} {
+        set shift [pin_shift $x MY]
+    } else {
+        # An R0 column may move east only as far as its MY partner does.
+        set shift [pin_shift $x R0]
+        if {$shift > [pin_shift [expr {$x + $macro_width}] MY] || $shift > $sram_pin_period / 2} {
+            set shift [expr {$shift - $sram_pin_period}]
+        }
+    }
+    set x [expr {(round($x * $dbu) + $shift) / double($dbu)}]
     set y [expr {$core_margin + $core_height - ($row + 1) * ($stack_gap + $macro_height)}]
     # The SRAM pins sit on the M4 tracks only when the origin is on a multiple of 0.048 um.
     set y [expr {round($y / 0.048) * 0.048}]

@@ -23,6 +23,14 @@ foreach column {2 4} {
     lappend caps [create_blockage -region [list $west $core_bottom $east $core_top] -max_density $inner_channel_density]
 }
 
+# Channel 4
+# Channel 4, east of the last SRAM column, holds that column's window logic and the current-block buffer,
+# and every wire between the band and the lanes changes layer in it. Without a cap the global route ran a
+# track or two over on M3 and M4 there, so it takes the same cap over a channel's width.
+set band_east [lindex [sram_column 6] 1]
+lappend caps [create_blockage -region [list $band_east $core_bottom [expr {$band_east + $channel_width}] $core_top] \
+    -max_density $inner_channel_density]
+
 # Global placement
 global_placement -timing_driven -density $place_density
 

@@ -3,6 +3,8 @@
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
+# Liberty releases by cell group; the folder holds a second, partial FF release of SIMPLE.
+set lib_releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_tags {R L SL}
 set vt_names {RVT LVT SLVT}
@@ -29,6 +31,11 @@ set frozen_core_size {}
 set macro_halo 1.08
 set channel_width 10.8
 set macro_stack_gap_min 4.32
+# Phase in nm of the SRAM pins' west edge within the common period of the M3 tracks (9 nm + 36 nm k) and
+# the M5 tracks (12 nm + 48 nm k). An R0 column's pins then start 17 nm past an M5 track with an M3 track
+# 4 nm in, and an MY column's pins 1 nm past an M5 track with an M3 track 8 nm in.
+set sram_pin_period 144
+set sram_pin_phase {R0 77 MY 109}
 
 # SRAM slots
 # Three rows of six columns at the west. Columns pair back to back (R0 has its pins on the west edge, MY on
@@ -72,7 +79,39 @@ set scan_domains {core_clk {0 14} apb_clk {15 15}}
 # Repair and timing keep to the cells that synthesis may use.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*}
 set place_density 0.62
-# Density cap in percent over the two channels between SRAM pairs, for their window logic and hold buffers
+# Density cap in percent over the channels between SRAM pairs and channel 4, for their window logic and hold
+# buffers
 set inner_channel_density 50
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Clock tree and repair
+set repair_corners {SS FF}
+# scan_en is held in both modes and untimed, so its tree is built for slew alone.
+set scan_enable_fanout 24
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_enable_trunk_buffer BUFx8_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Largest offset in ps of an SRAM clock pin from the mean register arrival
+set sram_clock_window 25
+# Skew in ps. Sign-off holds port registers to 30 ps of the mean arrival.
+set clock_max_skew 20
+# Slew in ps at SS. Sign-off allows 60 ps at TT on every clock pin.
+set clock_max_slew 50
+set setup_margin 0
+set hold_margin 10
+
+# Global route
+# Share of each layer's tracks held back from the global router, M6 last since it overrides the range. At a
+# quarter, one or two gcell edges at the SRAM corners ran a track over from one netlist to the next, with the
+# lower layers at 22 to 34% on average.
+set layer_adjustments {M2-M7 0.20 M6 0.0}
+set grt_iterations 100
+# Percent of the slew and capacitance limits kept in hand after hold repair
+set slew_margin 10
+
+# Detailed route and fill
+# Plain fillers only: decap cells dropped in after routing can break spacing to the wires. Each gap takes
+# the flavour of its neighbours, so all three are offered.
+set fill_cells [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]

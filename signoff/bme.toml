@@ -1,10 +1,17 @@
-include = "signoff/bme.limits.toml"
+include = ["signoff/bme.limits.toml", "signoff/bme_sources.toml"]
 design = "design.json"
 
+[vars]
+build = "build/bme"                  # the Makefile's BUILD_DIR
+
 [files]
-synth = "build/bme/synth/bme.v"
-def = "build/bme/final.def"
-gds = "build/bme/final.gds"
+synth = "$build/synth/bme.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# The sustained workload gives the activity. The feed points are in bme_sources.toml.
+[power]
+workload = "test=workload"
 
 [[mode]]
 name = "func"
@@ -41,3 +48,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Crossings between core_clk and apb_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_block_ctx.snap_req", "u_apb_regs.snap_ack", "u_apb_rst_sync.stage"]
+reason = "request and acknowledge of the snapshot handshake, and the APB side's reset, each a level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_lambda", "u_apb_regs.hold_d0", "u_apb_regs.hold_d1", "u_apb_regs.hold_passes"]
+reason = "register holding word, loaded before the acknowledge rises and held while it is high; the core copies it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_block_ctx.status_hold"]
+reason = "status holding word, loaded before the request rises and held while it is high; the APB side copies it only after the synchronized request"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed and the tester drives both resets from their pins"

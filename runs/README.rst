@@ -1,0 +1,175 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow at full size (LANES = 8) that decided something. Slack is setup at
+SS and hold at SS and FF with 5% OCV, from the layout tool's own timing at the stage reached unless the
+row says sign-off. Overflow is the global router's total over all layers, DRC the detailed router's
+violations, and cells and area count the placed cells without fill and taps. A commit marked * ran with
+flow scripts, or RTL of other units, that were not yet committed; the 0eee975 rows ran on its RTL. The
+records explain each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 9 12 8 8 8 9 7 8 8
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `place_first`_
+     - 2026-12-22
+     - 9ba8870
+     - placement
+     - +7.8
+     - 0
+     - not repaired
+     - 92 (probe)
+     -
+     - 72,561
+     - 15,456
+   * - `cts_sram_clocks`_ trial 1
+     - 2026-12-22
+     - 9ba8870*
+     - clock tree
+     - -19.5
+     - -394
+     - -54.6
+     -
+     -
+     -
+     -
+   * - `cts_sram_clocks`_ trial 2
+     - 2026-12-22
+     - 9ba8870*
+     - clock tree
+     - +11.2
+     - 0
+     - +10.0
+     -
+     -
+     -
+     - 15,817
+   * - `cts_sram_clocks`_ kept
+     - 2026-12-22
+     - 9ba8870*
+     - clock tree
+     - +14.3
+     - 0
+     - +10.1
+     -
+     -
+     - 75,291
+     - 15,782
+   * - `grt_m6_capacity`_ stock reserve
+     - 2026-12-22
+     - 9ba8870*
+     - global route
+     -
+     -
+     -
+     - 81
+     -
+     -
+     -
+   * - `grt_m6_capacity`_ no M6 reserve
+     - 2026-12-22
+     - 9ba8870*
+     - global route
+     - +12.7
+     - 0
+     - +7.9
+     - 0
+     -
+     -
+     - 15,918
+   * - `route_sram_pins`_ site grid
+     - 2026-12-22
+     - 9ba8870*
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 387
+     -
+     -
+   * - `grt_channel4`_ no cap
+     - 2026-12-22
+     - 691e8ae*
+     - global route
+     - +2.6
+     - 0
+     - +0.3
+     - 2
+     -
+     -
+     -
+   * - `route_sram_pins`_ M3 and no M5
+     - 2026-12-22
+     - 691e8ae*
+     - detailed route
+     - +16.2
+     - 0
+     - +6.6
+     - 0
+     - 6
+     -
+     - 16,171
+   * - `route_sram_pins`_ clear of bars
+     - 2026-12-22
+     - 0eee975*
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 358
+     -
+     -
+   * - `signoff_first`_ pin phase
+     - 2026-12-22
+     - 0eee975*
+     - sign-off slack
+     - +19.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     -
+     - 16,169
+   * - `signoff_first`_ slew margin
+     - 2026-12-22
+     - 0eee975*
+     - detailed route
+     - +10.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 77,300
+     - 16,169
+   * - `signoff_first`_ reserve a fifth
+     - 2026-12-22
+     - 0eee975*
+     - sign-off slack
+     - +13.8
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 78,160
+     - 16,209
+
+.. _place_first: place_first.rst
+.. _cts_sram_clocks: cts_sram_clocks.rst
+.. _grt_m6_capacity: grt_m6_capacity.rst
+.. _route_sram_pins: route_sram_pins.rst
+.. _grt_channel4: grt_channel4.rst
+.. _signoff_first: signoff_first.rst

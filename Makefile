@@ -16,9 +16,10 @@ define run_stage
 	$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan power scan place lint early check_floorplan versions ci clean
+.PHONY: all synth floorplan power scan place cts grt route gds layout_image power_sources signoff_slack signoff \
+	lint early check_floorplan versions ci clean
 
-all: place
+all: gds
 
 # Synthesis
 synth: $(NETLIST)
@@ -45,6 +46,46 @@ $(BUILD_DIR)/place.odb $(BUILD_DIR)/placed.def: $(BUILD_DIR)/scan.odb flow/place
 		$(FLOW_COMMON) constraints/func.sdc
 	$(call run_stage,place)
 
+cts: $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON) constraints/func.sdc
+	$(call run_stage,cts)
+
+grt: $(BUILD_DIR)/grt.odb
+# The router's last congestion table must show no overflow on any layer.
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb flow/grt.tcl $(FLOW_COMMON) constraints/func.sdc
+	$(call run_stage,grt)
+	@awk '/Final congestion report/ {table = 1} table && /^Total/ {overflow = $$NF; table = 0} \
+		END {exit overflow != 0}' $(LOGS)/grt.log \
+		|| { echo "global route ends with overflow: $(BUILD_DIR)/reports/grt_congestion.rpt"; rm -f $@; exit 1; }
+
+route: $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/route.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: \
+		$(BUILD_DIR)/grt.odb flow/route.tcl $(FLOW_COMMON) constraints/func.sdc
+	$(call run_stage,route)
+
+# GDS, layout picture and the chip's feed points
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+gds: $(BUILD_DIR)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) > $(LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(LOGS)/gds.log; exit 1; }
+
+layout_image: $(BUILD_DIR)/final.gds scripts/layout_image.py
+	klayout -zz -r scripts/layout_image.py -rd gds=$< -rd image=doc/layout.png -rd platform=$(PLATFORM_DIR)
+
+power_sources: $(BUILD_DIR)/final.def scripts/power_sources.tcl
+	LAYOUT_DEF=$< openroad -no_init -exit scripts/power_sources.tcl
+
+# Sign-off of the routed block: timing and electrical checks between layouts, and the whole run
+SIGNOFF_OUT ?= build/signoff
+signoff_slack: $(BUILD_DIR)/final.def
+	signoff run signoff/bme.toml -D build=$(BUILD_DIR) --only slack,electrical,clocks -j 8 --out $(SIGNOFF_OUT)/slack
+
+signoff: $(BUILD_DIR)/final.gds
+	$(MAKE) power_sources
+	signoff run signoff/bme.toml -D build=$(BUILD_DIR) -j 4 --out $(SIGNOFF_OUT)/bme
+
 # Checks
 lint:
 	verilator --lint-only -Wall --top-module bme $(RTL) rtl/sim/*.v
@@ -59,10 +100,15 @@ versions:
 	@$(TOOL_VERSIONS)
 
 ci: lint
-	signoff run signoff/bme.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function
-	$(MAKE) place
+	signoff run signoff/bme.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+	$(MAKE) route
+	python3 scripts/check_route.py $(LOGS)/route.log signoff/pending
 	$(MAKE) check_floorplan
 	$(MAKE) early
+	$(MAKE) equiv
+	$(MAKE) reset-x-rtl reset-x-netlist
+	$(MAKE) scan-shift vt-mix SCAN_LAYOUT=$(BUILD_DIR)/final.def VT_LAYOUT=$(BUILD_DIR)/final.def
+	$(MAKE) views
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -158,3 +204,51 @@ CLOCK_REPORT_ARGS = $(if $(CLOCK_SPEF),-spef $(CLOCK_SPEF)) $(CLOCK_LAYOUT)
 clock-report: LAYOUT_THREADS = 4
 clock-report:
 	$(call own_check,clock_report,^(CLOCK-REPORT|clock |core_clk |apb_clk ),CLOCK-REPORT,CLOCK_REPORT_ARGS="$(CLOCK_REPORT_ARGS)" $(LAYOUT) scripts/clock_report.tcl)
+
+# Hand-off views
+# Abstract, netlist, the constraints of both modes, and parasitics and a timing model at each corner. Each
+# step is a session of its own at LAYOUT_THREADS, so they run one at a time.
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_WORK := $(BUILD_DIR)/views_work
+VIEW_CORNERS := ss ff tt
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ABSTRACT_INPUTS := --settings flow/settings.tcl --tech-lef $(TECH_LEF) --def $(BUILD_DIR)/final.def
+VIEW_FILES := $(VIEWS_DIR)/bme.lef $(VIEWS_DIR)/bme.v $(VIEWS_DIR)/bme_func.sdc $(VIEWS_DIR)/bme_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bme_$(corner).lib $(VIEWS_DIR)/bme_$(corner).spef)
+
+.PHONY: views check-abstract
+.NOTPARALLEL: views
+views: $(VIEW_FILES) check-abstract
+
+# $(call run_view,LOG,VARIABLES): one session of the views script
+define run_view
+	@mkdir -p $(LOGS)
+	$(2) $(LAYOUT) flow/views.tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+endef
+
+$(VIEWS_WORK)/bme_tool.lef $(VIEWS_DIR)/bme.v &: $(BUILD_DIR)/route.odb flow/views.tcl $(FLOW_COMMON)
+	$(call run_view,views_abstract,VIEW_STEP=abstract)
+
+# The abstract as shipped, with the reserved M7 tracks open
+$(VIEWS_DIR)/bme.lef: $(VIEWS_WORK)/bme_tool.lef $(BUILD_DIR)/final.def flow/settings.tcl scripts/fix_abstract_m7.py \
+		scripts/m7_tracks.py
+	python3 scripts/fix_abstract_m7.py $< $@ $(ABSTRACT_INPUTS)
+
+$(VIEWS_DIR)/bme_%.sdc: $(BUILD_DIR)/route.odb constraints/%.sdc flow/views.tcl $(FLOW_COMMON)
+	$(call run_view,views_$*_sdc,VIEW_STEP=sdc VIEW_MODE=$*)
+
+# The timing models take the functional constraints without their driving cells.
+$(VIEWS_WORK)/func_views.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	@! grep -n set_driving_cell $@
+
+$(VIEWS_DIR)/bme_%.lib $(VIEWS_DIR)/bme_%.spef: $(BUILD_DIR)/route.odb $(VIEWS_WORK)/func_views.sdc flow/views.tcl \
+		$(FLOW_COMMON)
+	$(call run_view,views_$*,VIEW_STEP=timing VIEW_CORNER=$*)
+
+# M7 of the abstract: every reserved track open, every own track closed, the block's own M7 wires covered.
+# CHECK_ABSTRACT names another abstract to judge.
+CHECK_ABSTRACT ?= $(VIEWS_DIR)/bme.lef
+check-abstract: $(CHECK_ABSTRACT)
+	$(call own_check,check_abstract,^(ABSTRACT-M7|reserved|own|M7 wires|  ),ABSTRACT-M7,python3 scripts/check_abstract.py $(CHECK_ABSTRACT) $(ABSTRACT_INPUTS))

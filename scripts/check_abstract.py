@@ -1,0 +1,252 @@
+#!/usr/bin/env python3
+"""Check the M7 shapes of the block's LEF abstract against the reserved tracks of the top's buses."""
+
+import argparse
+import re
+import sys
+
+from m7_tracks import M7, TrackPlan
+
+TAG = "ABSTRACT-M7"
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("abstract", help="LEF abstract of the block")
+    parser.add_argument("--settings", required=True, help="layout settings with the reserved-track pattern")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, for the M7 width and spacing")
+    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the block")
+    return parser.parse_args()
+
+
+def read_abstract(path, units):
+    """Size and M7 shapes of the abstract, each shape as (kind, rect, design rule width or None)."""
+    size = None
+    shapes = []
+    section = None
+    on_layer = False
+    rule_width = None
+    with open(path) as lef:
+        for number, line in enumerate(lef, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                size = (round(float(words[1]) * units), round(float(words[3]) * units))
+            elif words[0] == "PIN":
+                section = "PIN"
+            elif words[0] == "OBS":
+                section = "OBS"
+            elif words[0] == "LAYER" and section:
+                on_layer = words[1] == M7
+                rule_width = None
+                if on_layer and "DESIGNRULEWIDTH" in words:
+                    rule_width = round(float(words[words.index("DESIGNRULEWIDTH") + 1]) * units)
+            elif words[0] == "END" and len(words) <= 2:
+                on_layer = False
+                if len(words) == 2 or section == "OBS":
+                    section = None
+            elif words[0] == "VIA" and section:
+                raise ValueError(f"line {number}: a VIA in a {section} section is not judged")
+            elif on_layer and words[0] == "RECT" and re.fullmatch(r"[-0-9.]+", words[1]):
+                rect = tuple(round(float(word) * units) for word in words[1:5])
+                shapes.append((section, rect, rule_width))
+            elif on_layer:
+                raise ValueError(f"line {number}: an M7 shape given as '{line.strip()}' is not judged")
+    if size is None:
+        raise ValueError(f"{path} gives no SIZE")
+    return size, shapes
+
+
+def read_def_m7(path, via_shapes, default_width):
+    """M7 blockages and the M7 metal of the signal nets of a DEF, as rectangles in database units. Each
+    routing statement of the NETS section stands on a line of its own, as the layout tool writes them."""
+    blockages = []
+    metal = []
+    section = None
+    with open(path) as design:
+        for line in design:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("BLOCKAGES", "NETS") and len(words) == 3:
+                section = words[0]
+            elif words[0] == "END" and len(words) == 2 and words[1] in ("BLOCKAGES", "NETS"):
+                section = None
+            elif section == "BLOCKAGES" and words[:3] == ["-", "LAYER", M7]:
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                blockages.append(tuple(numbers[:4]))
+            elif section == "NETS" and words[0] == "+" and words[1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                metal.extend(wire_shapes(words[2:], via_shapes, default_width))
+            elif section == "NETS" and words[0] == "NEW":
+                metal.extend(wire_shapes(words[1:], via_shapes, default_width))
+    return blockages, metal
+
+
+def wire_shapes(words, via_shapes, default_width):
+    """M7 rectangles of one routing statement: LAYER [TAPER] [width] ( x y [ext] ) ... [via | RECT ( ... )]."""
+    layer = words[0]
+    words = [word for word in words[1:] if word not in ("TAPER", ";")]
+    width = default_width
+    if words and re.fullmatch(r"\d+", words[0]):
+        width = int(words[0])
+        words = words[1:]
+    rects = []
+    points = []
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == "(":
+            end = words.index(")", index)
+            x, y = words[index + 1:index + 3]
+            previous = points[-1] if points else (None, None)
+            points.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
+            index = end + 1
+        elif word == "RECT":
+            dx0, dy0, dx1, dy1 = (int(value) for value in words[index + 2:index + 6])
+            x, y = points[-1]
+            if layer == M7:
+                rects.append((x + dx0, y + dy0, x + dx1, y + dy1))
+            index += 7
+        elif word in via_shapes:
+            if via_shapes[word] is None:
+                raise ValueError(f"via {word} is generated by a rule and is not judged")
+            x, y = points[-1]
+            for vx0, vy0, vx1, vy1 in via_shapes[word].get(M7, []):
+                rects.append((x + vx0, y + vy0, x + vx1, y + vy1))
+            index += 1
+        else:
+            raise ValueError(f"routing word '{word}' is not judged")
+    if layer == M7:
+        half = width // 2
+        for (ax, ay), (bx, by) in zip(points, points[1:]):
+            rects.append((min(ax, bx) - half, min(ay, by) - half, max(ax, bx) + half, max(ay, by) + half))
+    return rects
+
+
+def read_vias(tech_lef, def_path, units):
+    """{via: {layer: [rects]}} of the fixed vias in the technology LEF and the DEF's VIAS section."""
+    vias = {}
+    name = layer = None
+    with open(tech_lef) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["VIA"] and len(words) >= 2:
+                name, layer = words[1], None
+                vias[name] = {}
+            elif name and words[:1] == ["END"]:
+                name = None
+            elif name and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif name and layer and words[:1] == ["RECT"]:
+                rect = tuple(round(float(word) * units) for word in words[1:5])
+                vias[name].setdefault(layer, []).append(rect)
+    with open(def_path) as design:
+        inside = False
+        for line in design:
+            words = line.split()
+            if words[:1] == ["VIAS"]:
+                inside = True
+            elif inside and words[:2] == ["END", "VIAS"]:
+                break
+            elif inside and words[:1] == ["-"]:
+                shapes = vias.setdefault(words[1], {})
+                if "VIARULE" in words:
+                    vias[words[1]] = None if M7 in words else {}
+                    continue
+                for match in re.finditer(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line):
+                    shapes.setdefault(match.group(1), []).append(tuple(int(match.group(k)) for k in range(2, 6)))
+    return vias
+
+
+def covered(rect, shapes):
+    """Whether the union of shapes covers the rectangle."""
+    x0, y0, x1, y1 = rect
+    near = [shape for shape in shapes if shape[0] < x1 and shape[2] > x0 and shape[1] < y1 and shape[3] > y0]
+    cuts = sorted({x0, x1} | {edge for shape in near for edge in (shape[0], shape[2]) if x0 < edge < x1})
+    for left, right in zip(cuts, cuts[1:]):
+        spans = sorted((shape[1], shape[3]) for shape in near if shape[0] <= left and shape[2] >= right)
+        reach = y0
+        for bottom, top in spans:
+            if bottom > reach:
+                break
+            reach = max(reach, top)
+        if reach < y1:
+            return False
+    return True
+
+
+def main():
+    args = parse_args()
+    try:
+        plan = TrackPlan(args.settings, args.tech_lef, args.def_path)
+        size, shapes = read_abstract(args.abstract, plan.units)
+        vias = read_vias(args.tech_lef, args.def_path, plan.units)
+        blockages, metal = read_def_m7(args.def_path, vias, plan.width)
+    except (OSError, ValueError, IndexError) as error:
+        print(f"{TAG} FAIL: cannot judge the abstract: {error}")
+        return 1
+
+    x0, y0, x1, y1 = plan.die
+    half = plan.width // 2
+    failures = []
+    print(f"abstract {args.abstract}: {len(shapes)} M7 shapes "
+          f"({sum(kind == 'OBS' for kind, _, _ in shapes)} OBS, {sum(kind == 'PIN' for kind, _, _ in shapes)} PIN)")
+    print(f"M7 tracks: {len(plan.tracks)}, reserved {len(plan.reserved)}, own {len(plan.own)}; "
+          f"wire {plan.width} nm, spacing {plan.spacing} nm, {plan.wide_spacing} nm to wide shapes")
+
+    # Outline and reserved zones
+    if size != (x1 - x0, y1 - y0):
+        failures.append(f"abstract size {size} differs from the die {x1 - x0} x {y1 - y0}")
+    zones = sorted((blockage[0], blockage[2]) for blockage in blockages
+                   if blockage[1] <= y0 and blockage[3] >= y1)
+    if zones != plan.zones:
+        failures.append(f"the layout's M7 blockages {zones[:3]}... differ from the settings' zones {plan.zones[:3]}...")
+
+    # A shape blocks a track when a minimum-width wire there would come closer than the spacing that the
+    # shape asks for. Each shape is therefore widened by that spacing less one unit.
+    keepouts = []
+    for kind, rect, rule_width in shapes:
+        grow = plan.shape_spacing(rect, rule_width) - 1
+        keepouts.append((kind, rect, (rect[0] - grow, rect[1], rect[2] + grow, rect[3])))
+
+    # Reserved tracks open
+    blocked = []
+    for x in plan.reserved:
+        for kind, rect, keepout in keepouts:
+            if keepout[0] <= x + half and keepout[2] >= x - half:
+                blocked.append((x, kind, rect))
+                break
+    print(f"reserved tracks blocked: {len(blocked)} of {len(plan.reserved)}")
+    for x, kind, rect in blocked[:5]:
+        print(f"  track at {x / plan.units:.3f} um blocked by {kind} {[value / plan.units for value in rect]}")
+    if blocked:
+        failures.append(f"{len(blocked)} reserved tracks are blocked")
+
+    # Own tracks closed over the full height
+    areas = [keepout for _, _, keepout in keepouts]
+    open_tracks = [x for x in plan.own if not covered((max(x - half, x0), y0, min(x + half, x1), y1), areas)]
+    print(f"own tracks left open: {len(open_tracks)} of {len(plan.own)}")
+    for x in open_tracks[:5]:
+        print(f"  track at {x / plan.units:.3f} um")
+    if open_tracks:
+        failures.append(f"{len(open_tracks)} own tracks are open to the top")
+
+    # Inner metal under the abstract
+    rects = [rect for _, rect, _ in shapes]
+    bare = [wire for wire in metal if not covered(wire, rects)]
+    print(f"M7 wires and vias of the signal nets outside the abstract's shapes: {len(bare)} of {len(metal)}")
+    for wire in bare[:5]:
+        print(f"  {[value / plan.units for value in wire]}")
+    if bare:
+        failures.append(f"{len(bare)} M7 wires of the block are not covered")
+
+    if failures:
+        print(f"{TAG} FAIL: " + "; ".join(failures))
+        return 1
+    print(f"{TAG} PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

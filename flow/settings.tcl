@@ -26,8 +26,8 @@ set scan_enable_free 1
 set core_utilization 0.63
 set core_aspect 1.5
 set core_margin 1.08
-# Empty until RTL freeze, then the frozen core as {width height}
-set frozen_core_size {}
+# Core outline frozen at RTL freeze, from 63% of the synthesized cells and macros at 3:2
+set frozen_core_size {189.864 126.630}
 set macro_halo 1.08
 set channel_width 10.8
 set macro_stack_gap_min 4.32

@@ -77,3 +77,16 @@ scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "in scan mode the reset synchronizers are bypassed and the tester drives both resets from their pins"
+
+# Inputs that the formats ignore
+[[allow]]
+what = "unread_input"
+names = [
+    "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+    "apb_pwdata[30]", "apb_pwdata[31]", "seed_data[35]", "seed_data[40]", "seed_data[41]", "seed_data[42]",
+    "seed_data[43]", "seed_data[44]", "seed_data[45]", "seed_data[46]", "seed_data[47]", "seed_data[48]",
+    "seed_data[49]", "seed_data[50]", "seed_data[51]", "seed_data[52]", "seed_data[53]", "seed_data[54]",
+    "seed_data[55]", "seed_data[56]", "seed_data[57]", "seed_data[58]", "seed_data[59]", "seed_data[60]",
+    "seed_data[61]", "seed_data[62]", "seed_data[63]",
+]
+reason = "no register field lies in APB write data bits 31:24, and seed bits 35 and 63:40 carry nothing in the seed format"

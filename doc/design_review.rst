@@ -103,8 +103,9 @@ been run yet.
        columns (est.).
      - global-route probe of the first placement, and M6 usage over the macro band in the first
        full route
-     - The probe of the first placement overflows 92 tracks, 90 of them on M6 over the band. The
-       full route has not been run yet.
+     - The probe of the first placement overflows 92 tracks, 90 of them on M6 over the band. With no
+       track reserve on M6, the routed block ends global routing with no overflow: 474 nets cross the
+       west column on M6 (28% of its free tracks) and 914 the east column (54%).
    * - R10
      - A read for lane 0 at a centre mvx of -48 reaches into the slot that is being refilled, where a
        read and a fill write can meet on one SRAM address and return undefined data.
@@ -137,8 +138,9 @@ been run yet.
        chip keeps for its buses, and the chip's router cannot cross the block.
      - high
      - The abstract's M7 obstructions cover the block's two thirds and leave the reserved third open.
-     - a check of the abstract when it is written
-     - not yet run
+     - scripts/check_abstract.py in make views, which fails on the abstract as the layout tool
+       writes it (1,024 of 1,024 reserved tracks blocked)
+     - passed: 0 of 1,024 reserved tracks blocked, 0 of 1,976 own tracks open
    * - S4
      - A reset that asserts asynchronously drops ready or res_valid at any point in a cycle. A sender
        can then see a transfer that the block did not take, or the reverse.

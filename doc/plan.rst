@@ -568,6 +568,13 @@ The data therefore inverts at every flop, and the shift test must follow the cha
 what comes out. In scan_mode each reset synchronizer is bypassed, and the resets come straight from
 their pins.
 
+The clock trees enter from the south edge. Their targets are a skew of at most 25 ps at the registers of
+core_clk at SS, every SRAM clock pin within 25 ps of the mean register arrival at SS and FF (the tree
+stage stops otherwise), and a clock-pin slew of at most 60 ps at the typical corner. The routed block
+has 257 ps of core_clk insertion at SS, 15.1 ps of skew, 7.4 ps of skew at the port registers and
+28.4 ps of clock slew (sign-off clock check on the routed layout); scripts/clock_report.tcl gives the
+figures of each clock at SS and FF.
+
 Clock gates are the kit's ICG cells behind bme_clock_gate, with the test enable on scan_en, which
 keeps them open throughout a shift. Their enables travel with the data.
 
@@ -588,11 +595,13 @@ Outline
 
 The outline is a 3:2 rectangle at 63% utilization of the synthesized cells and the SRAMs. The
 floorplan script sums the cell area of the netlist, and counts each flop at the size of the scan flop
-that replaces it. At the first synthesis that is 10,197 um2 of cells and 4,728 um2 of SRAM
-(16 x 8.36 x 33.6 plus 8.36 x 28.0). The core is then (10,197 + 4,728) / 0.63 = 23,690 um2, and at 3:2
-it is 188.51 um wide and 125.55 um high once rounded to the site and row grid (63.1%). A margin of
-1.08 um on each side makes the die 190.67 by 127.71 um. Both figures become final at RTL freeze, when
-the frozen core size is written into the layout settings and joins the signed-off targets.
+that replaces it. At RTL freeze (commit 65be0a0, with the spare turnaround cycle spent) that is
+10,413 um2 of cells and 4,728 um2 of SRAM (16 x 8.36 x 33.6 plus 8.36 x 28.0). The core is then
+(10,413 + 4,728) / 0.63 = 24,034 um2, and at 3:2 it is 189.864 um wide and 126.630 um high once rounded
+to the site and row grid (24,042 um2). A margin of 1.08 um on each side makes the die 192.024 by
+128.790 um (24,731 um2). These figures are frozen in the layout settings (frozen_core_size), so later
+netlists keep the outline. The routed block fills 67% of the core with 78,160 placed cells, after the
+clock tree, repair and hold buffers.
 
 Macro slot map
 ~~~~~~~~~~~~~~

@@ -624,7 +624,9 @@ module bme_tb;
       offered_since_release[2] = 0;
     end
 
-    res_ready = result_ready_next();
+    // The receiver starts with the senders, once the first reset has reached the ports. Before that the
+    // outputs come from the flops' power-up state and mean nothing.
+    res_ready = senders_on ? result_ready_next() : 1'b0;
     result_waiting = core_low_edges == 0 && res_valid_seen === 1'b1 && res_ready !== 1'b1;
     result_held = res_data_seen;
 

@@ -166,6 +166,17 @@ records explain each run.
      - 0
      - 78,160
      - 16,209
+   * - `signoff_whole`_
+     - 2026-12-22
+     - 99fbd09
+     - whole sign-off
+     - +13.8
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 78,160
+     - 16,209
 
 .. _place_first: place_first.rst
 .. _cts_sram_clocks: cts_sram_clocks.rst
@@ -173,3 +184,4 @@ records explain each run.
 .. _route_sram_pins: route_sram_pins.rst
 .. _grt_channel4: grt_channel4.rst
 .. _signoff_first: signoff_first.rst
+.. _signoff_whole: signoff_whole.rst

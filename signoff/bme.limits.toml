@@ -84,3 +84,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_block_cycles"
 max = 510
+
+# Outline fixed at RTL freeze: 192.024 x 128.790 um die (core 189.864 x 126.630 um, 3:2), from 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24731

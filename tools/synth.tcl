@@ -32,6 +32,14 @@ if {[info exists ::env(SYNTH_KEEP)] && [llength $::env(SYNTH_KEEP)]} { set_keep_
 read_rtl -top $top -ignore_assertions {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Reset pins
+# The reset pins' one-cycle bound also reaches every flop through the synchronizers' scan bypass. Synthesis
+# cuts a case-analysis path only at the pin that it names, so scan_mode = 0 doesn't close the bypass inside the
+# kept multiplexer cells, and the whole clock was aimed at that reach (226 ps short against 38 without it). The
+# pins drive only the first synchronizer stage and the bypass, so the bound is left to layout and sign-off,
+# whose timing carries the constant through the cells.
+set_false_path -setup -from [get_ports {core_rst_n apb_rst_n}]
+
 synthesize -effort high -stages $out_dir/stages
 
 # Vt mix

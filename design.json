@@ -11,6 +11,7 @@
     "rtl/bme_lane.sv",
     "rtl/bme_pass_ctrl.sv",
     "rtl/bme_ref_fill.sv",
+    "rtl/bme_reset_mux.sv",
     "rtl/bme_reset_sync.sv",
     "rtl/bme_result.sv",
     "rtl/bme_row_align.sv",

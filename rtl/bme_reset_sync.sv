@@ -8,6 +8,7 @@ module bme_reset_sync (
 
   logic meta;
   logic stage;
+  logic rst_raw;
 
   // Both edges of the reset are taken on the clock, so these two flops need no asynchronous clear
   always_ff @(posedge clk) begin
@@ -15,6 +16,17 @@ module bme_reset_sync (
     stage <= meta;
   end
 
-  assign rst = scan_mode ? ~rst_n_raw : stage;
+  // Bypass
+  INVx1_ASAP7_75t_R u_raw_inv (
+    .A (rst_n_raw),
+    .Y (rst_raw)
+  );
+
+  bme_reset_mux u_bypass (
+    .select (scan_mode),
+    .bypass (rst_raw),
+    .sync   (stage),
+    .out    (rst)
+  );
 
 endmodule

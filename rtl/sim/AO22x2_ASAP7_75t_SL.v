@@ -1,0 +1,12 @@
+// Simulation model of the kit's AND-OR cell, written from its Liberty function
+module AO22x2_ASAP7_75t_SL (
+  output wire Y,
+  input  wire A1,
+  input  wire A2,
+  input  wire B1,
+  input  wire B2
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule

@@ -31,6 +31,89 @@ set band_east [lindex [sram_column 6] 1]
 lappend caps [create_blockage -region [list $band_east $core_bottom [expr {$band_east + $channel_width}] $core_top] \
     -max_density $inner_channel_density]
 
+# Seed port region
+# The seeder writes its pairs into the block context, which lies with pass control and the APB registers in the
+# south. It has more nets to the context than to the seed pins, so the placer took the seed port's register, its
+# queue and the seeder south, up to 123 um from their pins. A region on the north edge of the field now holds
+# the unit that takes the seed pins. The placer keeps every other cell out of a region, so it is sized to the
+# unit's own cells.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set seed_units {}
+foreach port [get_ports seed_*] {
+    if {[get_property $port direction] ne "input"} continue
+    set nets [list [[$block findBTerm [get_name $port]] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match SDFH* $master]} {
+                dict set seed_units [lindex [split [$inst getName] .] 0] 1
+            }
+        }
+    }
+}
+if {[dict size $seed_units] != 1} { error "the seed pins feed registers of [dict size $seed_units] units: [dict keys $seed_units]" }
+set seed_unit [lindex [dict keys $seed_units] 0]
+set seed_members {}
+foreach inst [$block getInsts] {
+    if {[string match $seed_unit.* [$inst getName]]} { dict set seed_members $inst 1 }
+}
+set seed_registers [dict size $seed_members]
+
+# The unit's logic
+# A gate joins when everything that its outputs drive is already in the unit.
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach inst [dict keys $seed_members] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE} || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set gate [$driver getInst]
+            if {[dict exists $seed_members $gate] || [$gate findITerm CLK] ne "NULL"} continue
+            set own 1
+            foreach output [$gate getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                if {[llength [[$output getNet] getBTerms]]} { set own 0 }
+                foreach load [[$output getNet] getITerms] {
+                    if {[$load isInputSignal] && ![dict exists $seed_members [$load getInst]]} { set own 0 }
+                }
+            }
+            if {$own} {
+                dict set seed_members $gate 1
+                set grown 1
+            }
+        }
+    }
+}
+
+# Box on the north edge, centred on the field east of channel 4
+set seed_area 0.0
+foreach inst [dict keys $seed_members] {
+    set master [$inst getMaster]
+    set seed_area [expr {$seed_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set field_west [expr {$band_east + $channel_width}]
+set field_east [expr {[$core xMax] / double($dbu)}]
+set seed_width [expr {round($seed_area / $seed_region_density / $seed_region_depth / $site_width) * $site_width}]
+set seed_west [expr {round(($field_west + $field_east - $seed_width) / 2 / $site_width) * $site_width}]
+set seed_east [expr {$seed_west + $seed_width}]
+set seed_south [expr {$core_top - round($seed_region_depth / $row_height) * $row_height}]
+set seed_region [odb::dbRegion_create $block seed_port]
+odb::dbBox_create $seed_region [expr {round($seed_west * $dbu)}] [expr {round($seed_south * $dbu)}] \
+    [expr {round($seed_east * $dbu)}] [expr {round($core_top * $dbu)}]
+foreach inst [dict keys $seed_members] { $seed_region addInst $inst }
+puts [format "Seed port region: %s with %d registers and %d gates, %.1f um2, from %.2f to %.2f um east, %.2f um deep" \
+    $seed_unit $seed_registers [expr {[dict size $seed_members] - $seed_registers}] $seed_area $seed_west $seed_east \
+    [expr {$core_top - $seed_south}]]
+
 # Global placement
 global_placement -timing_driven -density $place_density
 

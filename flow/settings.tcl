@@ -85,6 +85,11 @@ set inner_channel_density 50
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Seed port region
+# Depth from the north edge, and the density of the seeder's cells in it, which leaves room for repair buffers
+set seed_region_depth 10.8
+set seed_region_density 0.5
+
 # Clock tree and repair
 set repair_corners {SS FF}
 # scan_en is held in both modes and untimed, so its tree is built for slew alone.

@@ -116,6 +116,49 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {![llength $misplaced]}] pins/sides "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
 
+# Port registers by their pins
+# A port's first registers belong between its pins and the first channel behind the macros along its edge. On
+# the west edge that channel ends 39.4 um in (the strip, one SRAM pair and the channel), so no register may lie
+# more than 40 um from its pin, measured along x and y. The seeder's registers once lay 123 um from theirs.
+set port_register_distance 40.0
+proc port_registers {net direction} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            if {$direction eq "OUTPUT" || [[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set next [expr {$direction eq "INPUT" ? [$inst findITerm Y] : [$inst findITerm A]}]
+            lappend found {*}[port_registers [$next getNet] $direction]
+        }
+    }
+    return $found
+}
+foreach {port pattern} {reference ref_* current cur_* seed seed_* result res_*} {
+    set count 0
+    set far {}
+    set farthest 0.0
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        set pin [$bterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        foreach inst [port_registers [$bterm getNet] [$bterm getIoType]] {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+            incr count
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $port_register_distance} { lappend far [format "%s %.1f um" [$bterm getName] $distance] }
+        }
+    }
+    verdict [expr {$count && ![llength $far]}] ports/$port [format "%d registers on the pins, farthest %.1f um, %d over %.1f um %s" \
+        $count $farthest [llength $far] $port_register_distance [lrange $far 0 2]]
+}
+
 # Supply pins and the reserved M7 tracks
 set m7 [[[ord::get_db] getTech] findLayer M7]
 set period [expr {round($m7_period_tracks * $m7_pitch * $dbu)}]

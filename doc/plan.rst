@@ -801,11 +801,14 @@ plusarg test.
 ==============  ==========================================================================
 Run             Content
 ==============  ==========================================================================
-directed        hand-worked cases with known results
+directed        hand-worked cases with known results, and timing cases (the seeder's factor time,
+                snapshots against a DISTANCE write, a result taken as the next enters the queue,
+                a 258-block row with held-back strips)
 random          random blocks and register settings
 workload        sustained workload, prints the block rate and gives the activity for power
 backpressure    back-pressure on all ports
-core_reset      core resets in mid-row
+core_reset      core resets in mid-row with a result waiting, while the seeder forms scale factors,
+                and with every port idle
 row_reset       core resets at row boundaries
 apb_reset       APB resets during traffic
 registers       register changes and errors
@@ -814,8 +817,9 @@ status          STATUS after traffic stops
 late_seeds      seeds that arrive late, and current blocks held back behind the previous
                 block's result
 restart         the seed sender stops in mid-row and the core is reset, and a sender starts
-                again one or more rows later (up to seven ahead) while the other streams pass
-                the rows between
+                again one or more rows later (up to seven ahead, or the reference stream eight
+                ahead), some with another sender paused at its marker, while the other streams
+                pass the rows between
 ==============  ==========================================================================
 
 The testbench fills the seed bits that the format ignores with misleading values. Every seed after a
@@ -827,40 +831,60 @@ All 12 runs pass on the RTL, both in Verilator and in the four-state simulator. 
 the scan shift through each chain, a four-state reset check, the Vt mix, and the floorplan and scan
 settings in CI. The design review and the run that covers each finding are in *BME design review*.
 
-Sign-off draws mutants from the RTL. In its default draw, which CI runs, and in the draw of seed 2
-the runs catch 27 of 30 mutants over all modules (26 are required), and 18 and 20 of 20 in control
-logic (14 are required). The survivors of both draws are listed below. All but the last change
-nothing that this plan or *BME interface* fixes at the ports. The draw of seed 1 catches only 23 of
-30 and 16 of 20, and its survivors have not been answered yet.
+Sign-off draws mutants from the RTL, and a seed picks another draw. We answer the survivors of four
+draws: the default one, which CI runs, and those of seeds 1, 2 and 3. On the RTL of commit d5b1f63 the
+runs catch 27, 27, 29 and 29 of 30 mutants over all modules (26 are required) and 18, 18, 20 and 18 of
+20 in control logic (14 are required), in that order (sign-off mutants check, run record *Mutant draws*).
+Before the tests that the record lists, seed 1 caught only 23 of 30, and the record gives the test that
+now catches each former survivor. The mutants below still survive. None of them changes what this plan
+or *BME interface* fixes at the ports. The last two change when the APB side copies the registers, but
+only within what *BME interface* allows, and the others change nothing at the ports.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
    :widths: 36 64
 
-   * - Mutant
+   * - Mutant (draws)
      - Why no run fails
    * - First stage of u_apb_in_reset_sync in bme_block_ctx, which brings the APB reset into
-       core_clk, inverted
+       core_clk, inverted (default, seed 1)
      - The core then raises its status request when the APB reset starts instead of when it ends.
        The APB side answers the request once it leaves reset, so STATUS is still resent within its
        lag.
-   * - Bit 0 of window 1's base_x, the first column of a pass, inverted at its hold flop
+   * - Bit 0 of window 1's base_x, the first column of a pass, inverted at its hold flop (default)
      - The bit toggles while it holds, but it is read only at even distances from its load, where
        it equals the loaded value.
-   * - Spp of lane 5 accumulating without stage_valid[5]
+   * - Spp of lane 5 accumulating without stage_valid[5] (default)
      - The extra additions come only at the edges that the lane's gate passes before the pass's
        first sum, which reloads Spp.
-   * - fix_y loaded in every cycle instead of when a pass is prepared
+   * - fix_y loaded in every cycle instead of when a pass is prepared (default, seed 2)
      - Its source changes only in the cycle in which fix_y is loaded anyway.
-   * - turning inverted in its hold path while a pass reads
+   * - turning inverted in its hold path while a pass reads (default)
      - The flag then toggles during the reads, while the turnaround count stands at 0, 19 or 20,
        which no turnaround step decodes.
-   * - core_rst left out of the gate on cur_ready
-     - The port's own ready register is cleared by the same reset one cycle later, so cur_ready
-       falls as if the reset synchronizer had taken the later of the two edges that *BME
-       interface* allows.
-   * - Bit 8 of the block number n stuck at 0 in its increment
-     - From block 257 of a row the start check compares the fill's strip count with a block
-       number 256 too low, and a block can start before its strips are written if the reference
-       port lags. No run has a row that long (the longest, in the workload run, has 24 blocks, and
-       a 4K row has 240), so this is a known gap in the testbench.
+   * - Window 1's clock gate held open, by its test enable (seed 1) or its enable (seed 3)
+     - The SRAMs and the row register then see every clock edge. A read or write still needs its
+       enable, and the row register loads only in the cycle after a read, from a parity bit that was
+       loaded with that read in either case. Only the power changes.
+   * - The +48 limit of lane 4's validity check turned into +50 (seed 1)
+     - Lane 4 has dx = 0, so its moving x is the centre's, which is always in range. The seeder
+       clamps every pair, and the best pair comes from a valid lane.
+   * - The compare's finish flag set instead of cleared by reset (seed 1)
+     - The best-so-far registers then load from the group registers during reset and once after it.
+       The first pass of every block replaces them, because its dx = 0 lane is always valid, and no
+       centre or result is taken before that.
+   * - blk_row_start loaded in every cycle instead of when a block starts (seed 1)
+     - It then follows the oldest context entry, which is the running block's until its release in
+       cycle 17 of its last pass. The result takes the flag in cycle 18, from the value loaded in
+       cycle 17, which is still the running block's.
+   * - The APB acknowledge not held, so that it falls one apb_clk cycle after it rises (seed 3)
+     - While the request is still seen high the APB side serves it again, and each serve copies the
+       registers and the status word at one apb_clk edge after the request rose. The core takes the
+       first acknowledge, and a new request that meets a repeated one gets registers copied after it
+       rose. Every snapshot and STATUS value is one that the specification allows.
+   * - The holding register loaded in every apb_clk cycle except the one that serves a request
+       (seed 3)
+     - A snapshot then holds the registers one apb_clk edge before the serving edge. The request
+       needs two synchronizer edges to arrive, so every write that completes before a block's first
+       seed is offered is still in its snapshot, and writes keep their order. Only writes that
+       complete after the first seed can move to the next snapshot, and their order is free.

@@ -11,6 +11,19 @@ module bme_tb;
   localparam int RESET_PASSES = (48 + LANES - 1) / LANES;
   localparam logic [31:0] ID_VALUE = {16'h424D, 8'h01, 8'(LANES)};
   localparam int BLOCK_CYCLE_LIMIT = 510;
+
+  // Passes start 83 cycles apart, so a block that follows another without a stall takes 83 P cycles
+  localparam int PASS_CYCLES = 83;
+
+  // The seeder forms the two scale factors in 38 cycles, only when a block's distances differ from
+  // the last ones it used
+  localparam int FACTOR_CYCLES = 38;
+
+  // Timing cases wait this long after the last result, so that no handshake is still under way
+  localparam int QUIET_CYCLES = 300;
+
+  // A port that drops a row takes at most about 600 beats before its next marker
+  localparam int PAUSE_CYCLES = 6000;
   localparam realtime APB_PERIOD = 10.0;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam realtime TIME_LIMIT = 200000.0;
@@ -184,6 +197,34 @@ module bme_tb;
   longint row_gate_until;
   longint marker_cycle[3];
 
+  // Timing cases of the case file
+  longint strip_release;
+  int strip_release_key;
+  int quiet_block;
+  longint quiet_until;
+  int quiet_writes;
+  int around_idles;
+  int apb_idles;
+  realtime apb_idle_start;
+  longint timed_seed_cycle[int];
+  longint timed_latency[int];
+  longint result_offered_cycle;
+
+  // Restart cases: a sender that pauses after its first marker until another port takes a later one
+  int pause_stream;
+  int watch_stream;
+  int pause_release;
+  longint pause_limit;
+
+  // Reset entry with idle ports
+  longint quiet_cycle;
+  bit ready_before_reset[3];
+  int ready_fall_edge[3];
+  int idle_resets;
+  bit hold_results;
+  bit hold_first_seeds;
+  int restart_offset[3];
+
   function automatic void fail(string reason);
     if (!failed) begin
       failed = 1;
@@ -263,8 +304,9 @@ module bme_tb;
     for (int s = 1; s < 3; s++)
       if (first_marker[s] > target)
         target = first_marker[s];
+    // Ids eight apart are allowed only below the reference stream's row, which the others then reach
     for (int s = 0; s < 3; s++)
-      if (target - first_marker[s] > 7)
+      if (target - first_marker[s] > 8 || target - first_marker[s] == 8 && first_marker[0] != target)
         fail($sformatf("streams are %0d rows apart after a core reset", target - first_marker[s]));
     expect_known = 1;
     expect_row = target;
@@ -288,6 +330,7 @@ module bme_tb;
     completed = 0;
     log_count();
     result_times.delete();
+    pause_limit = cycle + PAUSE_CYCLES;
   endfunction
 
   // Latest time at which the snapshot of the next expected block can have been taken
@@ -349,6 +392,8 @@ module bme_tb;
     if (expect_block > 0 && cycle - last_result_cycle > longest_interval)
       longest_interval = int'(cycle - last_result_cycle);
     last_result_cycle = cycle;
+    if (row.timed)
+      timed_latency[expect_block] = cycle - timed_seed_cycle[expect_block];
     if (results_checked == 0)
       first_result_time = $realtime;
     last_result_time = $realtime;
@@ -358,9 +403,39 @@ module bme_tb;
     log_count();
     expect_block++;
     if (expect_block == row.blocks) begin
+      if (row.timed)
+        check_seeder_timing(expect_row);
       expect_row++;
       expect_block = 0;
     end
+  endfunction
+
+  // Each block of a timed row after the first met an idle search, so their times from first seed to
+  // result differ only by the seeder's work and the APB clock's phase in the snapshot handshake. A block
+  // with new distances takes the factor time on top. Block 0 waits for its strips after the row start.
+  function automatic void check_seeder_timing(int r);
+    int jitter;
+    int base;
+    longint extra;
+    jitter = $rtoi(APB_PERIOD / core_period) + 2;
+    base = -1;
+    for (int n = 1; n < rows[r].blocks; n++)
+      if (!rows[r].new_distances[n] && (base < 0 || timed_latency[n] < timed_latency[base]))
+        base = n;
+    if (base < 0)
+      fail($sformatf("timed row %0d has no block with the distances of the block before", r));
+    for (int n = 1; n < rows[r].blocks; n++) begin
+      extra = timed_latency[n] - timed_latency[base];
+      if (rows[r].new_distances[n] ? extra < FACTOR_CYCLES - jitter || extra > FACTOR_CYCLES + jitter
+                                   : extra > jitter)
+        fail($sformatf("row %0d: block %0d took %0d cycles from first seed to result, %0d more than block %0d, %0s",
+                       r, n, timed_latency[n], extra, base,
+                       rows[r].new_distances[n] ? "after new distances" : "with the same distances"));
+      $display("row %0d block %0d: first seed to result in %0d cycles (%0s distances)", r, n, timed_latency[n],
+               rows[r].new_distances[n] ? "new" : "same");
+    end
+    timed_seed_cycle.delete();
+    timed_latency.delete();
   endfunction
 
   function automatic int block_index(beat_t beat);
@@ -383,6 +458,10 @@ module bme_tb;
       return 0;
     if (beat.row == hold_seed_row && beat.block == hold_seed_block && !beat.first)
       return 0;
+    if (paused(2) || hold_first_seeds && beat.first)
+      return 0;
+    if (rows[beat.row].quiet && beat.first && beat.block > 0)
+      return quiet_start(beat);
     if (!late_seeds || !beat.first)
       return 1;
     index = block_index(beat);
@@ -398,6 +477,129 @@ module bme_tb;
       late_until = cycle + late_delay;
     end
     return cycle >= late_until;
+  endfunction
+
+  // In a quiet row the first seed of every block after the first waits until every earlier result is in
+  // and the block's strips and current rows have been taken, and then for QUIET_CYCLES more, so that the
+  // search, the fill and the snapshot handshake are all idle when it arrives. Block 0 is the row's marker,
+  // which the fill waits for.
+  function automatic bit quiet_start(beat_t beat);
+    int index;
+    beat_t front;
+    if (!expect_known || expect_row != beat.row || expect_block != beat.block)
+      return 0;
+    if (reference_stream.beats.size() > 0) begin
+      front = reference_stream.beats[0];
+      if (front.row < beat.row || front.row == beat.row && front.block <= beat.block + 6)
+        return 0;
+    end
+    if (current_stream.beats.size() > 0) begin
+      front = current_stream.beats[0];
+      if (front.row < beat.row || front.row == beat.row && front.block <= beat.block)
+        return 0;
+    end
+    index = block_index(beat);
+    if (quiet_block != index) begin
+      quiet_block = index;
+      quiet_until = -1;
+      quiet_writes = 0;
+      around_idles = -1;
+      if (rows[beat.row].distance_write.exists(beat.block)) begin
+        write_distances(rows[beat.row].distance_write[beat.block]);
+        quiet_writes = apb_issued;
+      end
+    end
+    if (apb_finished < quiet_writes)
+      return 0;
+    if (quiet_until < 0)
+      quiet_until = cycle + QUIET_CYCLES;
+    if (cycle < quiet_until)
+      return 0;
+    if (!rows[beat.row].around_write.exists(beat.block))
+      return 1;
+
+    // A write around the snapshot: two idle apb_clk cycles, so that the write's setup phase starts at a
+    // known falling edge, and the seed offered the block's offset in core cycles from that edge
+    if (around_idles < 0) begin
+      around_idles = apb_idles;
+      apb_push(APB_IDLE, 0, 2);
+      write_distances(rows[beat.row].around_write[beat.block]);
+      return 0;
+    end
+    if (apb_idles == around_idles)
+      return 0;
+    return $realtime >= apb_idle_start + 2 * APB_PERIOD + rows[beat.row].around_offset[beat.block] * core_period;
+  endfunction
+
+  function automatic void write_distances(config_t settings);
+    apb_push(APB_WRITE, ADDRESS_DISTANCE, {17'b0, 7'(settings.d1), 1'b0, 7'(settings.d0)});
+  endfunction
+
+  // The reference sender holds back each of a row's hold_strip strips until every block before the first
+  // one that reads it has its result, and then for QUIET_CYCLES more
+  function automatic bit strip_allowed(beat_t beat);
+    if (!rows[beat.row].hold_strip.exists(beat.block))
+      return 1;
+    if (!expect_known || expect_row < beat.row || expect_row == beat.row && expect_block < beat.block - 6)
+      return 0;
+    if (strip_release_key != 1000 * beat.row + beat.block) begin
+      strip_release_key = 1000 * beat.row + beat.block;
+      strip_release = cycle + QUIET_CYCLES;
+    end
+    return cycle >= strip_release;
+  endfunction
+
+  // A paused sender offers nothing once it has taken its first marker after the core reset, until the
+  // watched port takes a marker of a later row than its own first one
+  function automatic bit paused(int stream);
+    if (stream != pause_stream || core_releases != pause_release || await_marker[stream])
+      return 0;
+    if (!await_marker[watch_stream] && last_marker[watch_stream] > first_marker[watch_stream]) begin
+      pause_stream = -1;
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // The receiver holds a row's first result for hold_first_result cycles from the cycle it is first seen
+  function automatic bit first_result_held();
+    if (res_valid_seen !== 1'b1 || !expect_known || expect_row >= rows.size() || expect_block != 0
+        || rows[expect_row].hold_first_result == 0) begin
+      result_offered_cycle = -1;
+      return 0;
+    end
+    if (result_offered_cycle < 0)
+      result_offered_cycle = cycle;
+    return cycle - result_offered_cycle < rows[expect_row].hold_first_result;
+  endfunction
+
+  function automatic int next_marker_row(tb_stream stream);
+    foreach (stream.beats[k])
+      if (stream.beats[k].marker)
+        return stream.beats[k].row;
+    return rows.size();
+  endfunction
+
+  // Restart offsets count from the first row whose marker no sender has sent yet, and are turned into
+  // rows once the reset has stopped every port
+  function automatic void apply_restart_offsets();
+    int base;
+    if (restart_offset[0] < 0 && restart_offset[1] < 0 && restart_offset[2] < 0)
+      return;
+    base = next_marker_row(reference_stream);
+    if (next_marker_row(current_stream) > base)
+      base = next_marker_row(current_stream);
+    if (next_marker_row(seed_stream) > base)
+      base = next_marker_row(seed_stream);
+    for (int s = 0; s < 3; s++) begin
+      if (restart_offset[s] >= 0) begin
+        restart_row[s] = base + restart_offset[s];
+        if (restart_row[s] >= rows.size())
+          fail("the restart run has too few rows");
+      end
+      restart_offset[s] = -1;
+    end
+    $display("restart at rows %0d %0d %0d", restart_row[0], restart_row[1], restart_row[2]);
   endfunction
 
   function automatic void skip_to_row(tb_stream stream, int row);
@@ -508,6 +710,8 @@ module bme_tb;
       if (beat.first) begin
         rows[beat.row].note_first_seed(beat.block, $realtime);
         first_seeds_taken++;
+        if (rows[beat.row].timed)
+          timed_seed_cycle[beat.block] = cycle;
       end
     end
     if (result_taken)
@@ -530,6 +734,19 @@ module bme_tb;
       core_low_edges++;
     end
 
+    // Ports that were idle with ready high when the reset input fell
+    if (ref_valid === 1'b1 || cur_valid === 1'b1 || seed_valid === 1'b1)
+      quiet_cycle = cycle;
+    if (core_low_edges == 1) begin
+      ready_before_reset[0] = ref_ready_seen === 1'b1;
+      ready_before_reset[1] = cur_ready_seen === 1'b1;
+      ready_before_reset[2] = seed_ready_seen === 1'b1;
+      for (int s = 0; s < 3; s++) begin
+        ready_before_reset[s] &= core_releases > 0 && cycle - quiet_cycle > 8;
+        ready_fall_edge[s] = 0;
+      end
+    end
+
     ref_ready_seen = ref_ready;
     cur_ready_seen = cur_ready;
     seed_ready_seen = seed_ready;
@@ -537,6 +754,25 @@ module bme_tb;
     res_data_seen = res_data;
     res_row_start_seen = res_row_start;
     res_row_id_seen = res_row_id;
+
+    // The domain enters reset on the second or third edge after the input falls, and then every port at
+    // once. The third falling edge counted here follows the second rising one.
+    if (core_low_edges >= 1 && core_low_edges <= RESET_SETTLE_EDGES) begin
+      if (ready_before_reset[0] && ready_fall_edge[0] == 0 && ref_ready_seen !== 1'b1)
+        ready_fall_edge[0] = core_low_edges;
+      if (ready_before_reset[1] && ready_fall_edge[1] == 0 && cur_ready_seen !== 1'b1)
+        ready_fall_edge[1] = core_low_edges;
+      if (ready_before_reset[2] && ready_fall_edge[2] == 0 && seed_ready_seen !== 1'b1)
+        ready_fall_edge[2] = core_low_edges;
+    end
+    if (core_low_edges == RESET_SETTLE_EDGES && ready_before_reset[0] && ready_before_reset[1]
+        && ready_before_reset[2]) begin
+      if (ready_fall_edge[0] < 3 || ready_fall_edge[0] != ready_fall_edge[1]
+          || ready_fall_edge[0] != ready_fall_edge[2])
+        fail($sformatf("idle ports lowered ready at falling edges %0d (ref) %0d (cur) %0d (seed) of the core reset",
+                       ready_fall_edge[0], ready_fall_edge[1], ready_fall_edge[2]));
+      idle_resets++;
+    end
 
     // Nothing is accepted or offered while the core domain is in reset. The senders start
     // once the first reset has reached the ports, since the outputs mean nothing before.
@@ -554,12 +790,16 @@ module bme_tb;
       fail($sformatf("unknown handshake output after reset: ref_ready %b cur_ready %b seed_ready %b res_valid %b",
                      ref_ready_seen, cur_ready_seen, seed_ready_seen, res_valid_seen));
 
-    if (core_low_edges == 0 && result_waiting && (res_valid_seen !== 1'b1 || res_data_seen !== result_held))
-      fail("res_valid fell or res_data changed before res_ready");
+    // A waiting result stays until it is taken or the domain is in reset, which is not before the second
+    // rising edge after the reset input falls
+    if (core_low_edges <= 2 && result_waiting && (res_valid_seen !== 1'b1 || res_data_seen !== result_held))
+      fail($sformatf("res_valid fell or res_data changed before res_ready (falling edge %0d of the core reset)",
+                     core_low_edges));
 
     // A sender that starts again after a core reset withdraws its beat and skips to the marker
     // of a later row, once the reset has reached the ports
     if (core_low_edges >= RESET_SETTLE_EDGES) begin
+      apply_restart_offsets();
       if (restart_row[0] >= 0) begin
         skip_to_row(reference_stream, restart_row[0]);
         ref_valid = 0;
@@ -579,7 +819,8 @@ module bme_tb;
     // Reference sender
     holding = ref_valid === 1'b1 && !reference_taken;
     if (reference_stream.offer(holding, senders_on && reference_stream.beats.size() > 0
-                               && row_gate_open(0, reference_stream.beats[0]))) begin
+                               && row_gate_open(0, reference_stream.beats[0])
+                               && strip_allowed(reference_stream.beats[0]) && !paused(0))) begin
       if (!holding) begin
         beat = reference_stream.beats[0];
         ref_data = beat.data;
@@ -595,7 +836,7 @@ module bme_tb;
     // Current-block sender
     holding = cur_valid === 1'b1 && !current_taken;
     if (current_stream.offer(holding, senders_on && current_stream.beats.size() > 0
-                             && row_gate_open(1, current_stream.beats[0]) && current_allowed())) begin
+                             && row_gate_open(1, current_stream.beats[0]) && current_allowed() && !paused(1))) begin
       if (!holding) begin
         beat = current_stream.beats[0];
         cur_data = beat.data[127:0];
@@ -627,8 +868,14 @@ module bme_tb;
     // The receiver starts with the senders, once the first reset has reached the ports. Before that the
     // outputs come from the flops' power-up state and mean nothing.
     res_ready = senders_on ? result_ready_next() : 1'b0;
-    result_waiting = core_low_edges == 0 && res_valid_seen === 1'b1 && res_ready !== 1'b1;
+    if (hold_results || first_result_held())
+      res_ready = 0;
+    result_waiting = core_low_edges <= 1 && res_valid_seen === 1'b1 && res_ready !== 1'b1;
     result_held = res_data_seen;
+
+    if (pause_stream >= 0 && core_releases == pause_release && cycle > pause_limit)
+      fail($sformatf("input port %0d did not drop its row while port %0d waited at its marker", watch_stream,
+                     pause_stream));
 
     if (cycle - progress_cycle > WATCHDOG_CYCLES) begin
       $display("watchdog: %0d results checked, waiting for row %0d block %0d", results_checked, expect_row,
@@ -813,7 +1060,11 @@ module bme_tb;
       end else begin
         command = apb_commands.pop_front();
         case (command.kind)
-          APB_IDLE: repeat (command.data) @(negedge apb_clk);
+          APB_IDLE: begin
+            apb_idle_start = $realtime;
+            apb_idles++;
+            repeat (command.data) @(negedge apb_clk);
+          end
           APB_RESET: apb_reset_pulse(int'(command.data));
           APB_RELEASE: begin
             apb_rst_n = 1;
@@ -963,11 +1214,14 @@ module bme_tb;
   task automatic mid_row_resets();
     int target;
 
-    // Mid-row, senders running on
+    // Mid-row, senders running on, and a result waiting at the port
     target = rows[0].blocks + 1;
     wait (results_checked >= target);
-    repeat ($urandom_range(300)) @(posedge core_clk);
+    hold_results = 1;
+    wait (res_valid_seen === 1'b1);
+    repeat ($urandom_range(30)) @(posedge core_clk);
     core_reset_pulse(random_between(45, 80));
+    hold_results = 0;
     apb_push(APB_READ, ADDRESS_STATUS, 0);
 
     // Anywhere, once the rows have met again, while every port still has a row marker to send
@@ -979,6 +1233,37 @@ module bme_tb;
       fail("the second core reset would leave no row to meet at");
     core_reset_pulse(random_between(45, 80));
     apb_push(APB_READ, ADDRESS_LAMBDA, 0);
+
+    // While the seeder forms new scale factors. First seeds wait until the blocks in flight are done, the
+    // two distances are swapped, and the next first seed then meets an idle seeder and handshake. Its
+    // snapshot is taken 30 to 45 cycles later, and the reset lands inside the 38 cycles of the factors that
+    // follow. The first block after the reset must have its factors formed again.
+    wait (expect_known);
+    target = results_checked + 1;
+    wait (results_checked >= target);
+    hold_first_seeds = 1;
+    repeat (2500) @(posedge core_clk);
+    apb_push(APB_WRITE, ADDRESS_DISTANCE, {17'b0, 7'(registers.d0), 1'b0, 7'(registers.d1)});
+    apb_wait();
+    repeat (QUIET_CYCLES) @(posedge core_clk);
+    target = first_seeds_taken + 1;
+    hold_first_seeds = 0;
+    wait (first_seeds_taken >= target);
+    repeat (52) @(posedge core_clk);
+    if (last_marker[0] + 1 >= rows.size() || last_marker[1] + 1 >= rows.size())
+      fail("the third core reset would leave no row to meet at");
+    core_reset_pulse(random_between(45, 80));
+  endtask
+
+  // A last core reset once every port is idle with ready high, where all ports must enter reset together
+  task automatic idle_core_reset();
+    int seen;
+    wait (traffic_done);
+    seen = idle_resets;
+    core_reset_pulse(random_between(45, 80));
+    if (idle_resets == seen)
+      fail("the core reset with idle ports found a port with ready low");
+    apb_program_done = 1;
   endtask
 
   task automatic row_boundary_resets();
@@ -1001,15 +1286,13 @@ module bme_tb;
     row_case = 3;
   endtask
 
-  // Core resets after which a sender starts again at a later row. The streams must meet at
-  // the row of the sender that went furthest.
+  // Core resets after which senders start again at later rows. The streams must meet at the row of the
+  // sender that went furthest.
   task automatic restart_resets();
     int target;
-    int meet;
-    int stream;
 
-    // The seed sender stops after the first seed of row 1's first block, so the reset finds
-    // the port inside a block. The sender then starts again two rows on, at row 3.
+    // The seed sender stops after the first seed of row 1's first block, so the reset finds the port
+    // inside a block. The sender then starts again two rows on, at row 3.
     target = rows[0].blocks;
     wait (results_checked >= target);
     repeat (300) @(posedge core_clk);
@@ -1017,24 +1300,40 @@ module bme_tb;
     core_reset_pulse(random_between(45, 80));
     hold_seed_row = -1;
 
-    // The seed sender starts again seven rows ahead of the others, the most that row ids can
-    // tell apart. The others then work up through ids 5, 6 and 7 towards 12.
-    wait (expect_known);
-    meet = expect_row;
-    wait (expect_row > meet);
-    repeat ($urandom_range(300)) @(posedge core_clk);
-    restart_row[2] = meet + 9;
-    core_reset_pulse(random_between(45, 80));
+    // The seed stream seven rows ahead, the most that row ids can tell apart. The current sender waits at
+    // its marker, so the reference port must drop its row without it.
+    restart_case(0, 0, 7, 1, 0);
 
-    // The reference or current sender starts again one to six rows ahead
+    // The current stream ahead, with the seed sender waiting at its marker
+    restart_case(0, random_between(1, 3), 0, 2, 0);
+
+    // One stream behind two that agree, once the seed and once the current stream
+    restart_case(1, 1, 0, -1, -1);
+    restart_case(1, 0, 1, -1, -1);
+
+    // The reference stream eight rows ahead, which leaves no stream behind. The current and seed streams
+    // then drop rows until they reach it, and the current port must start while the seed sender waits.
+    restart_case(8, 0, 0, 2, 1);
+
+    // The reference stream ahead
+    restart_case(random_between(1, 3), 0, 0, -1, -1);
+  endtask
+
+  // One restart: once the streams have met and a result of the next row is in, a core reset, after which
+  // each sender starts again its offset past the first row that none of them has begun. A paused sender
+  // waits at its first marker until the watched port has taken a later one.
+  task automatic restart_case(int reference_offset, int current_offset, int seed_offset, int pause, int watch);
+    int meet;
     wait (expect_known);
     meet = expect_row;
     wait (expect_row > meet);
     repeat ($urandom_range(300)) @(posedge core_clk);
-    stream = $urandom_range(1);
-    restart_row[stream] = meet + 2 + random_between(1, 6);
-    if (restart_row[stream] >= rows.size())
-      fail("the restart run has too few rows");
+    restart_offset[0] = reference_offset;
+    restart_offset[1] = current_offset;
+    restart_offset[2] = seed_offset;
+    pause_stream = pause;
+    watch_stream = watch;
+    pause_release = core_releases + 1;
     core_reset_pulse(random_between(45, 80));
   endtask
 
@@ -1127,6 +1426,19 @@ module bme_tb;
     row_case = 0;
     row_case_met = 0;
     row_gate_key = -1;
+    strip_release = -1;
+    strip_release_key = -1;
+    apb_idles = 0;
+    quiet_block = -1;
+    result_offered_cycle = -1;
+    pause_stream = -1;
+    watch_stream = 0;
+    pause_release = -1;
+    pause_limit = 0;
+    quiet_cycle = 0;
+    idle_resets = 0;
+    hold_results = 0;
+    hold_first_seeds = 0;
     apb_reset_active = 1;
     apb_assert_time = 0;
     apb_reset_start.push_back(0);
@@ -1139,6 +1451,9 @@ module bme_tb;
       take_pending[s] = 0;
       last_marker[s] = -1;
       restart_row[s] = -1;
+      restart_offset[s] = -1;
+      ready_before_reset[s] = 0;
+      ready_fall_edge[s] = 0;
     end
     reference_stream = new();
     current_stream = new();
@@ -1192,7 +1507,7 @@ module bme_tb;
         most = 4;
       end
       "core_reset": begin
-        row_count = 7;
+        row_count = 11;
         fewest = 3;
         most = 3;
       end
@@ -1233,7 +1548,7 @@ module bme_tb;
         most = 4;
       end
       "restart": begin
-        row_count = 22;
+        row_count = 60;
         fewest = 1;
         most = 2;
         hold_seed_row = 1;
@@ -1270,7 +1585,8 @@ module bme_tb;
         "registers": register_program();
         "apb_reset": apb_reset_program();
         "status": status_program();
-        "backpressure", "core_reset", "row_reset", "late_seeds", "restart": idle_program();
+        "core_reset": idle_core_reset();
+        "backpressure", "row_reset", "late_seeds", "restart": idle_program();
         default: release_rows(test == "random");
       endcase
       case (test)
@@ -1300,6 +1616,12 @@ module bme_tb;
       $display("FIGURE block_cycles %0d", longest_interval);
       if (longest_interval > BLOCK_CYCLE_LIMIT)
         fail($sformatf("block_cycles %0d is above %0d", longest_interval, BLOCK_CYCLE_LIMIT));
+
+      // Every block of the row follows the one before without a stall, so the longest interval is the
+      // pass rhythm exactly
+      if (longest_interval > PASS_CYCLES * RESET_PASSES)
+        fail($sformatf("block_cycles %0d is above %0d passes of %0d cycles", longest_interval, RESET_PASSES,
+                       PASS_CYCLES));
     end
     if (!failed)
       $display("BENCH PASS");

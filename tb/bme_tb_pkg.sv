@@ -3,8 +3,11 @@ package bme_tb_pkg;
 
   import bme_model_pkg::*;
 
-  localparam int MAX_BLOCKS = 26;
+  // The longest row has more than 256 blocks, for the start check of block 256 and later. A case-file
+  // row is as wide as CASE_BLOCKS unless its line asks for more.
+  localparam int MAX_BLOCKS = 258;
   localparam int MAX_COLUMNS = 16 * (MAX_BLOCKS + 6);
+  localparam int CASE_BLOCKS = 26;
   localparam int GRID = 8;
 
   typedef struct {
@@ -36,11 +39,26 @@ package bme_tb_pkg;
     config_t settings;
     bit released;
 
+    // Timing cases: strips that the reference sender holds back, first seeds sent only to an idle
+    // search, and a first result that the receiver holds. A timed block may follow a DISTANCE write,
+    // and is marked when its distances differ from the block before.
+    bit hold_strip[int];
+    bit quiet;
+    bit timed;
+    int hold_first_result;
+    config_t distance_write[int];
+    bit new_distances[int];
+    config_t around_write[int];
+    int around_offset[int];
+
     function new(int number, int blocks);
       this.number = number;
       this.blocks = blocks;
       write_settings = 0;
       released = 1;
+      quiet = 0;
+      timed = 0;
+      hold_first_result = 0;
     endfunction
 
     function int strips();
@@ -68,9 +86,10 @@ package bme_tb_pkg;
           picture[reference][y][x] = 8'($urandom_range(255));
     endfunction
 
-    // Bilinear surface through a random grid, with a little noise, quantized to step
+    // Bilinear surface through a random grid, with a little noise, quantized to step. The grid spans
+    // CASE_BLOCKS blocks, so smooth rows are no wider.
     function void fill_smooth(int reference, int low, int high, int step);
-      int grid[WINDOW_ROWS / GRID + 1][MAX_COLUMNS / GRID + 1];
+      int grid[WINDOW_ROWS / GRID + 1][16 * (CASE_BLOCKS + 6) / GRID + 1];
       int gx;
       int gy;
       int fx;
@@ -452,6 +471,12 @@ package bme_tb_pkg;
       result_t expected;
       result_t model;
       int cases;
+      int copies;
+      int width;
+      config_t current;
+      bit write_pending;
+      int last_d0;
+      int last_d1;
 
       file = $fopen(path, "r");
       if (file == 0) begin
@@ -460,7 +485,11 @@ package bme_tb_pkg;
       end
       pending_settings = 0;
       cases = 0;
+      copies = 1;
       row = null;
+      write_pending = 0;
+      last_d0 = 0;
+      last_d1 = 0;
       while ($fgets(line, file) > 0) begin
         words = split(line);
         if (words.size() == 0 || words[0].getc(0) == "#")
@@ -478,7 +507,17 @@ package bme_tb_pkg;
           row.settings = settings;
           row.write_settings = pending_settings;
           pending_settings = 0;
-          row.blocks = MAX_BLOCKS;
+          current = settings;
+
+          // The picture covers CASE_BLOCKS blocks, or the count after a closing "blocks"
+          width = CASE_BLOCKS;
+          if (words.size() >= 4 && words[words.size() - 2] == "blocks")
+            width = number_at(words, words.size() - 1);
+          if (width < 1 || width > (words[1] == "flat" || words[1] == "noise" ? MAX_BLOCKS : CASE_BLOCKS)) begin
+            error = $sformatf("%s: row width out of range: %s", path, line);
+            return;
+          end
+          row.blocks = width;
           if (words[1] == "flat") begin
             row.fill_flat(0, number_at(words, 2));
             row.fill_flat(1, number_at(words, 3));
@@ -496,42 +535,75 @@ package bme_tb_pkg;
         end else if (words[0] == "spot") begin
           row.picture[number_at(words, 1) % 2][number_at(words, 2) % WINDOW_ROWS][number_at(words, 3) % MAX_COLUMNS]
             = 8'(number_at(words, 4));
+        end else if (words[0] == "repeat") begin
+          copies = number_at(words, 1);
+        end else if (words[0] == "hold_strip") begin
+          row.hold_strip[number_at(words, 1)] = 1;
+        end else if (words[0] == "timed") begin
+          row.quiet = 1;
+          row.timed = 1;
+        end else if (words[0] == "quiet") begin
+          row.quiet = 1;
+        end else if (words[0] == "write_distances_around") begin
+          current.d0 = number_at(words, 2);
+          current.d1 = number_at(words, 3);
+          settings.d0 = current.d0;
+          settings.d1 = current.d1;
+          row.around_write[row.block.size()] = current;
+          row.around_offset[row.block.size()] = number_at(words, 1);
+        end else if (words[0] == "write_distances") begin
+          current.d0 = number_at(words, 1);
+          current.d1 = number_at(words, 2);
+          settings.d0 = current.d0;
+          settings.d1 = current.d1;
+          write_pending = 1;
+        end else if (words[0] == "hold_first_result") begin
+          row.hold_first_result = number_at(words, 1);
         end else if (words[0] == "block") begin
-          item = row.add_block();
-          row.blocks = row.block.size();
-          position = 2;
-          if (words[1] == "flat") begin
-            current_flat(item, number_at(words, 2));
-            position = 3;
-          end else if (words[1] == "band") begin
-            current_flat(item, number_at(words, 2));
-            for (int i = BLOCK_SIZE - number_at(words, 3); i < BLOCK_SIZE; i++)
-              for (int j = 0; j < BLOCK_SIZE; j++)
-                item.current[i][j] = 8'(clip_sample(number_at(words, 2) + number_at(words, 4)));
-            position = 5;
-          end else if (words[1] == "noise") begin
-            current_noise(item);
-          end else begin
-            for (int k = 0; k < 4; k++)
-              truth[k] = number_at(words, 5 + k);
-            current_fit(item, truth, number_at(words, 2), number_at(words, 3), number_at(words, 4));
-            position = 9;
+          for (int copy = 0; copy < copies; copy++) begin
+            if (write_pending)
+              row.distance_write[row.block.size()] = current;
+            write_pending = 0;
+            row.new_distances[row.block.size()] = current.d0 != last_d0 || current.d1 != last_d1;
+            last_d0 = current.d0;
+            last_d1 = current.d1;
+            item = row.add_block();
+            row.blocks = row.block.size();
+            position = 2;
+            if (words[1] == "flat") begin
+              current_flat(item, number_at(words, 2));
+              position = 3;
+            end else if (words[1] == "band") begin
+              current_flat(item, number_at(words, 2));
+              for (int i = BLOCK_SIZE - number_at(words, 3); i < BLOCK_SIZE; i++)
+                for (int j = 0; j < BLOCK_SIZE; j++)
+                  item.current[i][j] = 8'(clip_sample(number_at(words, 2) + number_at(words, 4)));
+              position = 5;
+            end else if (words[1] == "noise") begin
+              current_noise(item);
+            end else begin
+              for (int k = 0; k < 4; k++)
+                truth[k] = number_at(words, 5 + k);
+              current_fit(item, truth, number_at(words, 2), number_at(words, 3), number_at(words, 4));
+              position = 9;
+            end
+            if (words[position] != "seeds") begin
+              error = $sformatf("%s: no seeds in: %s", path, line);
+              return;
+            end
+            for (int k = position + 1; k + 2 < words.size(); k += 3)
+              row.add_seed(item, number_at(words, k), number_at(words, k + 1), number_at(words, k + 2));
+            row.close_seeds(row.blocks - 1);
+            cases++;
           end
-          if (words[position] != "seeds") begin
-            error = $sformatf("%s: no seeds in: %s", path, line);
-            return;
-          end
-          for (int k = position + 1; k + 2 < words.size(); k += 3)
-            row.add_seed(item, number_at(words, k), number_at(words, k + 1), number_at(words, k + 2));
-          row.close_seeds(row.blocks - 1);
-          cases++;
+          copies = 1;
         end else if (words[0] == "expect") begin
           for (int k = 0; k < 4; k++)
             expected.pair[k] = number_at(words, 1 + k);
           expected.gain = number_at(words, 5);
           expected.offset = number_at(words, 6);
           expected.cost = longint'(number_at(words, 7));
-          model = item.search(row.settings, lanes);
+          model = item.search(current, lanes);
           if (pack_result(model) !== pack_result(expected)) begin
             error = $sformatf("model gives %s where the case expects %s", result_text(model), result_text(expected));
             return;

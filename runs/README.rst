@@ -178,6 +178,30 @@ records explain each run.
      - 78,160
      - 16,209
 
+   * - `synth_reset_bound`_ AO22x1
+     - 2026-12-22
+     - 678bb67*
+     - detailed route
+     - -55
+     - -25,800
+     - +1.6
+     - 2
+     -
+     -
+     -
+   * - `synth_reset_bound`_ bound cut, `seed_placement`_
+     - 2026-12-22
+     - 97b5a7d*
+     - sign-off slack
+     - +17.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 79,409
+     - 16,342
+
+
 .. _place_first: place_first.rst
 .. _cts_sram_clocks: cts_sram_clocks.rst
 .. _grt_m6_capacity: grt_m6_capacity.rst
@@ -185,3 +209,5 @@ records explain each run.
 .. _grt_channel4: grt_channel4.rst
 .. _signoff_first: signoff_first.rst
 .. _signoff_whole: signoff_whole.rst
+.. _synth_reset_bound: synth_reset_bound.rst
+.. _seed_placement: seed_placement.rst

@@ -720,23 +720,113 @@ tracks, 90 of them on M6 over the band. The first full route will give the route
 Power grid and IR drop
 ----------------------
 
-The grid has M1 and M2 rails 0.018 um wide under the cell rows, M5 straps 0.12 um wide and M6 straps
-0.288 um wide, both at a 5.4 um pitch, and M7 straps 0.544 um wide that are the block's supply pins.
-Each M7 period holds one VDD and one VSS strap, centred 6.144 um and 10.240 um into the period. They
-lie a quarter of the open span in from each end of it, which keeps the reserved tracks clear and lets
-the chip's M8 straps find both nets in every period. The M6 to M7 vias use a cut pitch of 0.078 um,
-which keeps their cuts 46 nm apart against the 45 nm that the kit's rules ask. The SRAMs' M4 supply
-pins connect to the M5 straps that pass over them. The chip's M8 straps cross the block, VDD and VSS
-each every 12.288 um, and sign-off feeds our grid at those crossings. Each SRAM counts 1.5 mW at full
-rate (25.5 mW for the 17), and the rest of the power comes from the sustained workload's activity.
+The grid has M1 and M2 rails 0.018 um wide under the cell rows, M5 straps 0.12 um wide at a 2.7 um
+pitch, M6 straps 0.288 um wide at a 5.4 um pitch, and M7 straps 0.288 um wide that are the block's
+supply pins. Each M7 period holds three VDD and three VSS straps, alternating and evenly spread over
+the open two thirds of the period, centred 4.779, 7.509 and 10.240 um (VDD) and 6.144, 8.875 and
+11.605 um (VSS) into it. Half a strap step stays free at each end of the open span, which keeps the
+reserved tracks clear. The M6 to M7 vias use a cut pitch of 0.078 um, which keeps their cuts 46 nm apart
+against the 45 nm that the kit's rules ask. The SRAMs' M4 supply pins connect to the M5 straps that pass
+over them, three of each net over every macro.
+
+The chip's M8 straps cross the block, VDD and VSS each every 12.288 um (one M7 period). We assume the
+VDD straps a quarter period (3.072 um) above the die's south edge and the VSS straps halfway between
+two VDD straps (9.216 um). Sign-off feeds our grid where they cross our M7 straps of the same net, at
+506 VDD and 460 VSS points, which scripts/power_sources.tcl finds on the routed DEF from the layout
+settings (chip_m8_pitch, chip_m8_first).
+
+Power
+~~~~~
+
+Sign-off takes the power of the final netlist on the sustained workload (10.8 us at 833 ps, typical
+corner). For each SRAM it counts the Liberty power of the kit's view at that activity and adds the 1.5 mW
+at full rate that the locked limits give (macro_mw), so each SRAM carries 6.6 mW on average in the drop
+analysis (8.1 mW for the current-block SRAM), 4.4 times the 1.5 mW that the specification assumes for it.
+
+.. list-table:: Power on the sustained workload (sign-off power check, layout of the grid trial)
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Part
+     - Power
+     - Note
+   * - Standard cells
+     - 28.78 mW
+     - clock 5.82, sequential 11.54, combinational 11.43 mW
+   * - SRAMs, Liberty power at the workload
+     - 86.62 mW
+     - 6.59 mW current block, 5.09 mW each window 0 bank, 4.91 mW each window 1 bank
+   * - SRAMs, 1.5 mW each from the limits (17 instances)
+     - 25.50 mW
+     -
+   * - Total
+     - 140.90 mW
+     - 112.12 mW of it in the SRAMs
+   * - Leakage, included above
+     - 2.37 mW
+     - 2.19 mW SRAMs, 0.18 mW standard cells
+
+With the specification's 1.5 mW per SRAM in place of the Liberty power and the added figure, the block
+would draw 28.78 + 25.50 = 54.3 mW. The drop figures below rest on the 141 mW that sign-off counts, so
+they overstate the SRAMs' share about fourfold. They are estimates, since the SRAM views are the kit's
+typical models. The closing layout draws the same (140.94 mW, of which 112.12 mW in the SRAMs and
+2.30 mW leakage).
+
+Drop
+~~~~
 
 The specification limits the static drop to 3% on each rail, measured from the bumps to the cells.
 The chip's grid above the M8 crossings and our grid below them are in series. Their drops add, and
 the 3% must be shared between the two levels. We hold the block's drop to 1.5% per rail (10.5 mV
 at the typical 0.70 V) and leave the other 1.5% to the chip. Sign-off judges the block against the
-3% limit, and its figure is compared with our 1.5% share. At the first placement, before the clock
-tree, an IR analysis at the typical corner with an activity of 0.2 (65 mW) gives 1.27% on VDD and
-1.09% on VSS (est.).
+3% limit of the specification and, as a goal of the configuration, against the 1.5% share.
+
+With the first grid (M5 at 5.4 um, one 0.544 um pair of M7 straps a period) the drop reached 2.26% on
+VDD and 2.14% on VSS, both at the current-block SRAM. Every SRAM took more than our share at its M4 pins,
+one or two M5 straps and the M6 straps that lead to the single M7 strap of its net, and the cells at the
+row ends beside the SRAMs lost up to 5 mV more along 4 um of rail to the nearest M5 strap. The present
+grid halves the M5 pitch and puts three M7 pairs in every period, which gives both nets M7 over every
+SRAM column. The run record *IR drop against the block's share* gives the analysis.
+
+.. list-table:: Worst static drop by rail
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Grid (layout)
+     - Rail
+     - Worst, at the current-block SRAM
+     - Worst cell, band / east field
+   * - First (grid trial base)
+     - VDD
+     - 2.26% (15.8 mV)
+     - 9.8 / 7.6 mV
+   * - First (grid trial base)
+     - VSS
+     - 2.14% (15.0 mV)
+     - 9.9 / 5.6 mV
+   * - Present (grid trial)
+     - VDD
+     - 1.10% (7.7 mV)
+     - 3.3 / 2.1 mV
+   * - Present (grid trial)
+     - VSS
+     - 1.12% (7.9 mV)
+     - 3.5 / 1.9 mV
+   * - Present (closing layout, 6571c2d)
+     - VDD
+     - 1.10% (7.69 mV)
+     -
+   * - Present (closing layout, 6571c2d)
+     - VSS
+     - 1.12% (7.86 mV)
+     -
+
+The first grid's whole sign-off run fed the M7 straps at points 12.0 um apart, where the chip's M8
+straps are 12.288 um apart. At 12.288 um the first grid reaches 2.54% on VSS (est., from an analysis of
+our own), so that run's 2.25% and 2.13% rested on a feed pattern that the chip does not have.
+
+The grid costs little routing. Global routing ends without overflow, as with the first grid, with 24%
+fewer M7 and 10% fewer M5 resources, of which 20% and 25% are used.
 
 
 Vt strategy
@@ -787,8 +877,9 @@ Margins
      - global-route probe of the first placement, 90 tracks short on M6
      - none yet
    * - IR drop
-     - 1.27% on VDD (est., first placement) against the block's 1.5% share
-     - 0.23%, and 1.5% left for the chip
+     - 1.12% on VSS and 1.10% on VDD (sign-off ir check, closing layout of 6571c2d, SRAMs at 6.6 mW
+       each, est.) against the block's 1.5% share
+     - 0.38%, and 1.5% left for the chip
 
 
 Verification

@@ -22,18 +22,21 @@ add_pdn_stripe -grid core -layer M5 {*}$m5_strap
 add_pdn_stripe -grid core -layer M6 {*}$m6_strap
 
 # M7 straps
-# One VDD and one VSS strap sit in the unreserved two thirds of every M7 period, a quarter of the way in
-# from each end, so that the reserved tracks stay clear and the top's M8 straps find both nets every period.
+# The unreserved two thirds of every M7 period hold m7_strap_pairs VDD and VSS pairs, alternating and evenly
+# spread, with half a spacing free at each end so that the reserved tracks stay clear. Three pairs put both
+# nets over every SRAM column, and the top's M8 straps find each net three times a period.
 # pdngen measures the offset to the strap's centre line.
 set period [expr {$m7_period_tracks * $m7_pitch}]
 set reserved [expr {$m7_reserved_tracks * $m7_pitch}]
 set open_span [expr {$period - $reserved}]
-set vdd_centre [expr {$reserved + $open_span / 4}]
-set strap_gap [expr {$open_span / 2 - $m7_strap_width}]
-set m7_offset [expr {$vdd_centre - $core_x0}]
-while {$m7_offset < 0} { set m7_offset [expr {$m7_offset + $period}] }
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $strap_gap -pitch $period \
-    -offset $m7_offset -starts_with POWER
+set strap_step [expr {$open_span / (2 * $m7_strap_pairs)}]
+set strap_gap [expr {$strap_step - $m7_strap_width}]
+for {set pair 0} {$pair < $m7_strap_pairs} {incr pair} {
+    set m7_offset [expr {$reserved + (2 * $pair + 0.5) * $strap_step - $core_x0}]
+    while {$m7_offset < 0} { set m7_offset [expr {$m7_offset + $period}] }
+    add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $strap_gap -pitch $period \
+        -offset $m7_offset -starts_with POWER
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -65,10 +65,16 @@ set tap_distance 25
 
 # Power grid
 set rail_width 0.018
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+# M5 at half the M6 pitch, so that no row end beside an SRAM lies more than about 2.7 um of rail from a strap
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set m7_strap_width 0.544
+set m7_strap_width 0.288
+set m7_strap_pairs 3
 set m6_m7_cut_pitch 0.078
+# The chip's M8 straps, for the feed points: VDD and VSS each every M7 period (12.288 um), VDD a quarter period
+# above the die's south edge and VSS halfway between two VDD straps
+set chip_m8_pitch 12.288
+set chip_m8_first {VDD 3.072 VSS 9.216}
 
 # Scan
 # The reset synchronizers stay plain flops. Chains 0 to 14 shift on core_clk and chain 15 on apb_clk.

@@ -1,13 +1,13 @@
 # Writes signoff/bme_sources.toml: the points where the chip's M8 straps will feed the block's M7 straps.
 # openroad -no_init -exit scripts/power_sources.tcl, with LAYOUT_DEF (default: the build's final.def).
-# The chip runs VDD and VSS straps on M8 across the block, each every 12 um, VSS halfway between two VDD
-# straps. Every crossing with an M7 strap of the same net is a feed point.
+# The chip's VDD and VSS straps on M8 cross the block as the layout settings give them (chip_m8_pitch,
+# chip_m8_first). Every crossing with an M7 strap of the same net is a feed point.
 source flow/settings.tcl
 
 set layout_def [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "$build_dir/final.def"}]
 set output signoff/bme_sources.toml
-set m8_pitch 12.0
-set m8_first {VDD 3.0 VSS 9.0}
+set m8_pitch $chip_m8_pitch
+set m8_first $chip_m8_first
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs] { read_lef $lef }

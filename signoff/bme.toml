@@ -90,3 +90,9 @@ names = [
     "seed_data[61]", "seed_data[62]", "seed_data[63]",
 ]
 reason = "no register field lies in APB write data bits 31:24, and seed bits 35 and 63:40 carry nothing in the seed format"
+
+# The block's share of the specification's 3% drop on each rail; the chip's grid above the M8 crossings
+# takes the other 1.5%
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5

@@ -6,6 +6,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export DESIGN_TOP := bme
 export BUILD_DIR ?= build/bme
 export NETLIST := $(BUILD_DIR)/synth/bme.v
+# The leakage recovery ECO writes its database here
+RECOVERY_DIR ?= build/bme_recovery
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 LOGS := $(BUILD_DIR)/logs
@@ -82,9 +84,21 @@ SIGNOFF_OUT ?= build/signoff
 signoff_slack: $(BUILD_DIR)/final.def
 	signoff run signoff/bme.toml -D build=$(BUILD_DIR) --only slack,electrical,clocks -j 8 --out $(SIGNOFF_OUT)/slack
 
-signoff: $(BUILD_DIR)/final.gds
+# The whole run on the closed and on the recovered block, then the project's own checks and the hand-off
+# views. Each part runs even if another failed (make -k), and the call fails if any did. SIGNOFF_FLAGS takes
+# --record or --release.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-bme signoff-recovery
+signoff:
+	$(MAKE) -k signoff-bme signoff-recovery check_floorplan equiv own-checks vt-report views
+
+signoff-bme: $(BUILD_DIR)/final.gds
 	$(MAKE) power_sources
-	signoff run signoff/bme.toml -D build=$(BUILD_DIR) -j 4 --out $(SIGNOFF_OUT)/bme
+	signoff run signoff/bme.toml -D build=$(BUILD_DIR) -j 4 --out $(SIGNOFF_OUT)/bme $(SIGNOFF_FLAGS)
+
+signoff-recovery: $(RECOVERY_DIR)/final.gds
+	signoff run signoff/bme_recovery.toml -D build=$(RECOVERY_DIR) -j 4 --out $(SIGNOFF_OUT)/bme_recovery \
+		$(SIGNOFF_FLAGS)
 
 # Checks
 lint:
@@ -108,7 +122,7 @@ ci: lint
 	$(MAKE) equiv
 	$(MAKE) reset-x-rtl reset-x-netlist
 	$(MAKE) scan-shift vt-mix SCAN_LAYOUT=$(BUILD_DIR)/final.def VT_LAYOUT=$(BUILD_DIR)/final.def
-	$(MAKE) views
+	$(MAKE) views VIEW_FROM=$(BUILD_DIR)
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -187,7 +201,7 @@ scan-shift: $(SCAN_NETLIST) $(VT_CELL_MODELS)
 VT_SLVT_MAX := 28
 VT_RVT_MIN := 35
 VT_LAYOUT ?= $(BUILD_DIR)/placed.def
-RECOVERY_LAYOUT ?= build/bme_recovery/final.def
+RECOVERY_LAYOUT ?= $(RECOVERY_DIR)/final.def
 VT_MIX_LINES := ^(VT-MIX|Vt mix|flavour|R?VT|LVT|SLVT)
 
 vt-mix:
@@ -206,15 +220,19 @@ clock-report:
 	$(call own_check,clock_report,^(CLOCK-REPORT|clock |core_clk |apb_clk ),CLOCK-REPORT,CLOCK_REPORT_ARGS="$(CLOCK_REPORT_ARGS)" $(LAYOUT) scripts/clock_report.tcl)
 
 # Hand-off views
-# Abstract, netlist, the constraints of both modes, and parasitics and a timing model at each corner. Each
-# step is a session of its own at LAYOUT_THREADS, so they run one at a time.
-VIEWS_DIR := $(BUILD_DIR)/views
-VIEWS_WORK := $(BUILD_DIR)/views_work
+# The recovered database by default; VIEW_FROM names another routed build folder, such as the closed one.
+# Abstract, netlist, the constraints of both modes, and parasitics and a timing model at each corner, each
+# step a session of its own at LAYOUT_THREADS, so they run one at a time. The routed database, its DEF and
+# GDS, and the scan chain order are copied beside them.
+VIEW_FROM ?= $(RECOVERY_DIR)
+VIEWS_DIR := $(VIEW_FROM)/views
+VIEWS_WORK := $(VIEW_FROM)/views_work
 VIEW_CORNERS := ss ff tt
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-ABSTRACT_INPUTS := --settings flow/settings.tcl --tech-lef $(TECH_LEF) --def $(BUILD_DIR)/final.def
+ABSTRACT_INPUTS := --settings flow/settings.tcl --tech-lef $(TECH_LEF) --def $(VIEW_FROM)/final.def
 VIEW_FILES := $(VIEWS_DIR)/bme.lef $(VIEWS_DIR)/bme.v $(VIEWS_DIR)/bme_func.sdc $(VIEWS_DIR)/bme_shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bme_$(corner).lib $(VIEWS_DIR)/bme_$(corner).spef)
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bme_$(corner).lib $(VIEWS_DIR)/bme_$(corner).spef) \
+	$(VIEWS_DIR)/bme.odb $(VIEWS_DIR)/bme.def $(VIEWS_DIR)/bme.gds $(VIEWS_DIR)/scan_chains.txt
 
 .PHONY: views check-abstract
 .NOTPARALLEL: views
@@ -223,18 +241,18 @@ views: $(VIEW_FILES) check-abstract
 # $(call run_view,LOG,VARIABLES): one session of the views script
 define run_view
 	@mkdir -p $(LOGS)
-	$(2) $(LAYOUT) flow/views.tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	BUILD_DIR=$(VIEW_FROM) $(2) $(LAYOUT) flow/views.tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
-$(VIEWS_WORK)/bme_tool.lef $(VIEWS_DIR)/bme.v &: $(BUILD_DIR)/route.odb flow/views.tcl $(FLOW_COMMON)
+$(VIEWS_WORK)/bme_tool.lef $(VIEWS_DIR)/bme.v &: $(VIEW_FROM)/route.odb flow/views.tcl $(FLOW_COMMON)
 	$(call run_view,views_abstract,VIEW_STEP=abstract)
 
 # The abstract as shipped, with the reserved M7 tracks open
-$(VIEWS_DIR)/bme.lef: $(VIEWS_WORK)/bme_tool.lef $(BUILD_DIR)/final.def flow/settings.tcl scripts/fix_abstract_m7.py \
+$(VIEWS_DIR)/bme.lef: $(VIEWS_WORK)/bme_tool.lef $(VIEW_FROM)/final.def flow/settings.tcl scripts/fix_abstract_m7.py \
 		scripts/m7_tracks.py
 	python3 scripts/fix_abstract_m7.py $< $@ $(ABSTRACT_INPUTS)
 
-$(VIEWS_DIR)/bme_%.sdc: $(BUILD_DIR)/route.odb constraints/%.sdc flow/views.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/bme_%.sdc: $(VIEW_FROM)/route.odb constraints/%.sdc flow/views.tcl $(FLOW_COMMON)
 	$(call run_view,views_$*_sdc,VIEW_STEP=sdc VIEW_MODE=$*)
 
 # The timing models take the functional constraints without their driving cells.
@@ -243,12 +261,71 @@ $(VIEWS_WORK)/func_views.sdc: constraints/func.sdc
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	@! grep -n set_driving_cell $@
 
-$(VIEWS_DIR)/bme_%.lib $(VIEWS_DIR)/bme_%.spef: $(BUILD_DIR)/route.odb $(VIEWS_WORK)/func_views.sdc flow/views.tcl \
-		$(FLOW_COMMON)
-	$(call run_view,views_$*,VIEW_STEP=timing VIEW_CORNER=$*)
+# Parasitics and models take sign-off's extraction of the closed block for the recovered one, and the layout
+# tool's own for any other (VIEW_SPEF_DIR empty).
+VIEW_SPEF_DIR ?= $(if $(filter $(RECOVERY_DIR),$(VIEW_FROM)),$(RECOVERY_DIR)/closed/parasitics)
+$(VIEWS_DIR)/bme_%.lib $(VIEWS_DIR)/bme_%.spef: $(VIEW_FROM)/route.odb $(VIEWS_WORK)/func_views.sdc flow/views.tcl \
+		$(FLOW_COMMON) $(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/SS.spef)
+	$(call run_view,views_$*,VIEW_STEP=timing VIEW_CORNER=$* VIEW_SPEF_DIR=$(VIEW_SPEF_DIR))
+
+# Routed database, DEF, GDS and the chain order, as built
+$(VIEWS_DIR)/bme.odb: $(VIEW_FROM)/route.odb
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/bme.def: $(VIEW_FROM)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/bme.gds: $(VIEW_FROM)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/scan_chains.txt: $(BUILD_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 # M7 of the abstract: every reserved track open, every own track closed, the block's own M7 wires covered.
 # CHECK_ABSTRACT names another abstract to judge.
 CHECK_ABSTRACT ?= $(VIEWS_DIR)/bme.lef
 check-abstract: $(CHECK_ABSTRACT)
 	$(call own_check,check_abstract,^(ABSTRACT-M7|reserved|own|M7 wires|  ),ABSTRACT-M7,python3 scripts/check_abstract.py $(CHECK_ABSTRACT) $(ABSTRACT_INPUTS))
+
+# Leakage recovery ECO
+# Vt swaps by slack on the closed routed block, written as a database of its own. The closed block's DEF is
+# kept beside it as the start of the frozen check, and sign-off's extraction of it times the swaps.
+RECOVERY_FROM ?= $(BUILD_DIR)
+RECOVERY_LOGS := $(RECOVERY_DIR)/logs
+RECOVERY_PARASITICS ?= $(RECOVERY_DIR)/closed/parasitics
+
+.PHONY: recovery recovery_gds vt-report
+recovery: $(RECOVERY_DIR)/final.def
+
+$(RECOVERY_DIR)/start.def: $(RECOVERY_FROM)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sign-off writes the same parasitics for every corner of the kit, one file each.
+$(RECOVERY_DIR)/closed/parasitics/SS.spef: $(RECOVERY_FROM)/final.def
+	@mkdir -p $(RECOVERY_LOGS)
+	signoff run signoff/bme.toml -D build=$(RECOVERY_FROM) --only parasitics -j 4 --out $(RECOVERY_DIR)/closed \
+		> $(RECOVERY_LOGS)/closed_parasitics.log 2>&1 || { tail -20 $(RECOVERY_LOGS)/closed_parasitics.log; exit 1; }
+	@for corner in SS FF TT; do test -s $(@D)/$$corner.spef || { echo "no $(@D)/$$corner.spef"; exit 1; }; done
+
+RECOVERY_OUTPUTS := $(addprefix $(RECOVERY_DIR)/,route.odb final.def final.v)
+$(RECOVERY_OUTPUTS): override LAYOUT_THREADS = 4
+$(RECOVERY_OUTPUTS) &: $(RECOVERY_FROM)/route.odb $(RECOVERY_PARASITICS)/SS.spef $(RECOVERY_DIR)/start.def \
+		$(wildcard eco/*.tcl) $(FLOW_COMMON) constraints/func.sdc
+	@mkdir -p $(RECOVERY_LOGS)
+	RECOVERY_FROM=$(RECOVERY_FROM) RECOVERY_PARASITICS=$(RECOVERY_PARASITICS) BUILD_DIR=$(RECOVERY_DIR) \
+		$(LAYOUT) eco/recovery.tcl > $(RECOVERY_LOGS)/recovery.log 2>&1 \
+		|| { tail -20 $(RECOVERY_LOGS)/recovery.log; exit 1; }
+	@grep '^recovery: ' $(RECOVERY_LOGS)/recovery.log | tail -7
+
+recovery_gds: $(RECOVERY_DIR)/final.gds
+$(RECOVERY_DIR)/final.gds: $(RECOVERY_DIR)/final.def flow/stream_gds.py
+	@mkdir -p $(RECOVERY_LOGS)
+	klayout -zz -r flow/stream_gds.py -rd def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) > $(RECOVERY_LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(RECOVERY_LOGS)/gds.log; exit 1; }
+
+# Vt mix of the closed and the recovered routed blocks
+vt-report:
+	$(MAKE) vt-mix VT_LAYOUT=$(RECOVERY_FROM)/final.def
+	$(MAKE) vt-mix-recovery

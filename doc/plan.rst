@@ -851,6 +851,55 @@ timing after the clock-tree repair with 60.2% RVT and 10.5% SLVT. The trial was 
 run record *RVT trial and the spare turnaround cycle* gives its figures.
 
 
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+The recovery swaps a cell to a higher threshold (SLVT to LVT or RVT, LVT to RVT) wherever every path
+through it keeps a stated setup margin at SS after the swap, and it undoes any swap that takes hold at
+SS, FF or TT, or a slew or load, past its own guard. Swaps keep each cell's footprint and place, so no
+wire changes, and sign-off extracts the recovered database to the same parasitics as the closed one.
+The ECO therefore times the swaps with sign-off's own extraction of the closed database, read for each
+corner, and the margin only has to cover the difference between its session and sign-off's.
+
+We measured that difference on a routed database of this design, endpoint by endpoint, against a
+session of one corner at a time on sign-off's database and parasitics. That session reproduced
+sign-off's worst setup and hold slack to the hundredth of a ps. The table gives the largest amount by
+which the ECO's session read a slack better than sign-off did, over the endpoints that lie near their
+limit.
+
+===========  ============================  ====================  ===================
+Check        Endpoints                     Sign-off parasitics   Flow's extraction
+===========  ============================  ====================  ===================
+Setup, SS    2,655 below 100 ps            0.14 ps               3.8 ps
+Hold, SS     102 below 30 ps               0.11 ps               2.3 ps
+Hold, FF     8,533 below 30 ps             1.34 ps               5.1 ps
+Hold, TT     893 below 30 ps               0.64 ps               2.8 ps
+===========  ============================  ====================  ===================
+
+The flow's own extraction uses other via resistances, and on long wires it also reads setup up to 19 ps
+worse than sign-off. Timing with it would leave the recovery either short or unsafe, so the ECO reads
+sign-off's.
+
+We take the largest error of the session (1.34 ps, hold at FF) as its bound on both sides, and round it
+up to a setup margin of 2 ps. The 25 ps setup uncertainty and the 5% derates stay in the constraints and
+count in full. For example, an LVT NAND2 with 12 ps of delay on a path with 8 ps of slack becomes RVT,
+since the swap costs it about 4 ps (RVT is 1.34 times slower at SS, the median over 6,700 swapped
+gates) and leaves 4 ps. A second such gate on the same path then stays LVT.
+
+Hold keeps the 10 ps that the flow's hold repair leaves at every corner, because the chip's flat timing
+reads hold inside a block a few ps worse than the block alone. An endpoint that starts below 10 ps may
+lose at most 0.1 ps, and an endpoint that already fails setup may lose at most 0.5 ps. Slew stays 10%
+below Liberty's 320 ps limit, as in the flow.
+
+The ECO first swaps in rounds, each taking the cells whose slack covers a falling multiple of the
+expected increase, and then tries every remaining cell alone. A cell therefore stays below RVT only where
+its swap, tried alone, broke a guard, or where its slack covers less than half the usual increase. On a
+closed database of the working tree this left 15,817 logic cells below RVT (the clock tree keeps its own
+flavours), nearly all on paths into the pass loop's deepest stages (Sp Sc, Sp^2, the division and the
+cycle-14 products), the lanes' products behind the alignment network, and the lane accumulators. The
+run record *Leakage recovery* lists them by register group, with the paths that hold them there.
+
+
 Margins
 -------
 

@@ -59,7 +59,14 @@ switch $view_step {
         foreach file [corner_liberty $view_corner] { read_liberty $file }
         foreach master $sram_masters { read_liberty $lib_dir/$master.lib }
         read_layout
-        extract_to $views_dir/$name.spef
+        # Sign-off's own extraction where a run has written it (VIEW_SPEF_DIR), since the layout tool's reads
+        # long wires up to 19 ps worse. A Vt swap changes no wire, so the closed block's serves the recovered.
+        if {[info exists ::env(VIEW_SPEF_DIR)] && $::env(VIEW_SPEF_DIR) ne ""} {
+            file copy -force $::env(VIEW_SPEF_DIR)/$view_corner.spef $views_dir/$name.spef
+            read_spef $views_dir/$name.spef
+        } else {
+            extract_to $views_dir/$name.spef
+        }
         read_sdc $work_dir/func_views.sdc
         report_worst_slack -max -digits 1
         report_worst_slack -min -digits 1

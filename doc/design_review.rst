@@ -7,10 +7,10 @@ and corners, the clock and power plans, and the hazards of the design itself. Ea
 below shows its failing case, and the fix is now part of *BME design plan* and *BME interface*. A second
 review of the amended plan found S1 to S5.
 
-Tests are the bench runs named by their plusarg, or a step of synthesis or layout. Every bench run
-named below passes on the RTL, in Verilator and in the four-state simulator (all 12 runs of the
-testbench). The runs on the netlists, the first full route and the check of the abstract have not
-been run yet.
+Tests are the bench runs named by their plusarg, a step of synthesis or layout, or a sign-off check.
+Every bench run named below passes on the RTL, in Verilator and in the four-state simulator (all 12
+runs of the testbench), and sign-off's gate-level runs pass on the synthesized and routed netlists.
+The findings of the routed design, L1 to L6, follow the review's own.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,70 @@ been run yet.
        synchronized into core_clk for this.
      - test=apb_reset
      - passed
+
+Findings of the routed design
+-----------------------------
+
+The routed block and its sign-off runs found L1 to L6. Each row names the run that covers the fix, and
+the run records in runs/ give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 26 17 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - In func mode apb_rst_n reaches about 130 APB registers, because synthesis mapped the APB
+       synchronizer's scan bypass to an OA222 with a redundant (apb_rst_n | stage) term that
+       scan_mode = 0 does not mask structurally.
+     - high
+     - Both synchronizers take their bypass from bme_reset_mux, an inverter and an AO22 of the kit
+       that synthesis keeps as written.
+     - sign-off crossings
+     - passed
+   * - L2
+     - With the bypass built from kept cells, the reset pins' one-cycle bound reached every register
+       through it in synthesis, which aimed the whole clock at that reach. The netlist came out 226 ps
+       short by the estimate and the routed block 55 ps short at SS.
+     - high
+     - Synthesis alone cuts the bound, which layout and sign-off keep, and the multiplexer uses x2
+       SLVT cells on the reset-to-ready paths (record *Synthesis after the bypass fix*).
+     - synthesis estimate, sign-off slack
+     - passed
+   * - L3
+     - The drop reached 2.25% on VDD and 2.13% on VSS against the block's 1.5% share, fed at a 12.0 um
+       pattern where the chip's M8 straps have a 12.288 um pitch.
+     - medium
+     - M5 straps at 2.7 um, three M7 pairs in every period, and feed points from one stated M8
+       pattern (record *IR drop against the block's share*).
+     - sign-off ir and the ir_drop_pct goal
+     - passed
+   * - L4
+     - The placer pulled the seeder, the seed port's input register and its queue to the south edge,
+       up to 123 um from the seed pins.
+     - low
+     - A region on the north edge for the unit behind the seed pins, found by query, and a floorplan
+       check that holds every port's registers within 40 um of their pins (record *Seed port
+       placement*).
+     - make check_floorplan
+     - passed
+   * - L5
+     - The mutant draw of seed 1 catches 23 of 30, under the bar of 26, and the block counter's bit 8
+       is never exercised.
+     - medium
+     - Directed, reset and restart cases for each survivor and a 258-block row (record *Mutant
+       draws*).
+     - sign-off mutants, default draw and seeds 1 to 3
+     - passed
+   * - L6
+     - runs/signoff.csv holds only the placement and size figures of a partial run, so the record
+       check has nothing to compare with.
+     - low
+     - A whole run with --record on the closing layout.
+     - whole sign-off run with --record
+     - open

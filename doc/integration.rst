@@ -1,0 +1,384 @@
+BME integration notes
+=====================
+
+The bme block is the low-delay bi-prediction motion search unit, and each of the chip's eight encoder
+cores holds one instance. It is one flat ASAP7 block of 192.024 by 128.790 um with 17 SRAM macros
+inside. The search runs on core_clk at 1.2 GHz and the registers on apb_clk at 100 MHz. The block routes
+its signals on M2 to M7 and puts nothing above M7, so M8 and M9 stay with the chip's power grid, and a
+third of the M7 tracks over it is left free for the encoder core's buses. The behaviour at the ports is
+specified in *BME interface* and the design in *BME design plan*.
+
+Each measured figure below names the run that made it. The closing run is the whole sign-off run of the
+database that is handed off. Figures marked (est.) rest on the SRAMs' typical-only model.
+
+
+Outline and pins
+----------------
+
+The die has its origin at the lower left corner and measures 192.024 um east to west and 128.790 um
+north to south. The core sits 1.08 um inside it on every side (189.864 by 126.630 um). The outline was
+frozen with the RTL, and later netlists keep it.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 9 14 37 26 7
+
+   * - Edge
+     - Interface
+     - Inputs
+     - Outputs
+     - Pins
+   * - West
+     - reference
+     - ref_valid, ref_data[255:0], ref_row_start, ref_row_id[3:0]
+     - ref_ready
+     - 263
+   * - West
+     - current block
+     - cur_valid, cur_data[127:0], cur_row_start, cur_row_id[3:0]
+     - cur_ready
+     - 135
+   * - North
+     - seed
+     - seed_valid, seed_data[63:0]
+     - seed_ready
+     - 66
+   * - East
+     - result
+     - res_ready
+     - res_valid, res_data[127:0], res_row_start, res_row_id[3:0]
+     - 135
+   * - South
+     - APB
+     - apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0]
+     - apb_prdata[31:0], apb_pready, apb_pslverr
+     - 81
+   * - South
+     - scan
+     - scan_en, scan_mode, scan_in[15:0]
+     - scan_out[15:0]
+     - 34
+   * - South
+     - clocks and resets
+     - core_clk, apb_clk, core_rst_n, apb_rst_n
+     -
+     - 4
+
+The pins on the west and east edges are on M4 and those on the north and south edges on M5. The layout
+places each interface's pins within its edge, 2 um or more from the corners, and places them again after
+global placement to follow the logic. Exact positions are therefore taken from the LEF abstract.
+
+
+Port timing
+-----------
+
+A budget is the input delay on an interface's inputs and the same output delay on its outputs. It is
+counted from the mean clock arrival at the block's registers, and the minimum delay is 0 on every port.
+The budgets in the functional mode are:
+
+.. list-table:: Port budgets, functional mode
+   :header-rows: 1
+   :widths: 30 14 18 38
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input and output delay
+   * - Reference
+     - west
+     - core_clk
+     - 375 ps
+   * - Current block
+     - west
+     - core_clk
+     - 333 ps
+   * - Seed
+     - north
+     - core_clk
+     - 417 ps
+   * - Result
+     - east
+     - core_clk
+     - 375 ps
+   * - APB
+     - south
+     - apb_clk
+     - 4,000 ps (40% of 10 ns)
+   * - Scan, chains 0 to 14
+     - south
+     - core_clk
+     - 333.2 ps (40% of 833 ps)
+   * - Scan, chain 15
+     - south
+     - apb_clk
+     - 4,000 ps
+
+The row-start and row-id signals belong to their interfaces. In the shift mode both clocks run at 10 ns,
+and every port, functional or scan, has 4,000 ps each way on its own clock.
+
+The reset pins are asynchronous inputs. Inside the block each is bounded to one period of its own clock
+from the pin to its synchronizer (833 ps for core_rst_n and 10 ns for apb_rst_n, and 10 ns for both in
+the shift mode), and no hold check applies to them.
+
+.. list-table:: Drivers and loads the block was closed with, both modes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Driver or load
+   * - core_clk, apb_clk
+     - BUFx4_ASAP7_75t_R, pin Y
+   * - every other input
+     - BUFx2_ASAP7_75t_R, pin Y
+   * - every output
+     - 5 fF
+
+A chip driver weaker than these, or a larger load, needs the port timing checked again at the chip level.
+
+Every output is driven from a register, except that ref_ready, cur_ready, seed_ready, res_valid and
+apb_pready pass one gate that holds them low while their domain is in reset. Every input is registered
+before it meets other logic, apart from the APB port, whose response is decoded from apb_paddr and
+apb_pwdata in the setup phase. Sign-off holds the port registers to within 30 ps of the mean clock
+arrival. The first whole sign-off run (layout of commit 99fbd09) measured 7.4 ps.
+
+
+Clocks
+------
+
+==========  ==========  ==========  ====================================
+Mode        core_clk    apb_clk     scan_en and scan_mode
+==========  ==========  ==========  ====================================
+func        833 ps      10 ns       low
+shift       10 ns       10 ns       high
+==========  ==========  ==========  ====================================
+
+The two clocks are asynchronous to each other. Setup is timed at SS with 25 ps of uncertainty and 5% OCV,
+and hold at SS and FF with 8 ps. Both clock trees enter from the south edge. In the first whole sign-off
+run core_clk had 257 ps of insertion delay at SS, 15.1 ps of skew and 28.4 ps of clock slew at TT.
+
+Only the snapshot handshake and the APB reset level cross between the clocks. The request, the
+acknowledge and the APB reset level each pass a two-flop synchronizer, and the two holding registers
+that they qualify are read only after the synchronized signal changes. Each crossing is bounded to one
+core_clk period.
+
+
+Resets
+------
+
+Each reset pin (core_rst_n and apb_rst_n, active low) goes through a two-flop synchronizer on its own
+domain's clock. Neither flop has an asynchronous clear, so assertion and release are both taken on the
+clock. A domain enters reset on the second or third rising edge of its clock after its pin falls, and
+leaves it on the second or third edge after the pin rises. Both clocks must therefore run during a
+reset, and a reset must be held for at least four apb_clk cycles. At power-up both resets must be
+asserted. All other flops take a synchronous reset from the synchronizer's output, and the same output
+holds the ports low.
+
+In scan_mode each synchronizer is bypassed and the reset comes straight from its pin. The bypass
+multiplexer (bme_reset_mux) is an inverter and an AO22 cell of the kit (x2, SLVT), and another inverter
+turns the pin into an active-high reset. They are instantiated as kit cells so that synthesis keeps them as
+written. A behavioural multiplexer had been mapped with a redundant term that left the raw APB reset
+structurally live in the functional path (first whole sign-off run).
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * -
+     - core_rst_n alone
+     - apb_rst_n alone
+   * - Search state
+     - cleared (window strips, current buffer, seeds and pairs, contexts, passes, result queue, block
+       count)
+     - runs on, and blocks that hold a snapshot finish with it
+   * - Registers
+     - keep their values
+     - return to their reset values
+   * - ref_ready, cur_ready, seed_ready
+     - low in reset
+     - unchanged, but a block's first seed waits until the APB side answers
+   * - res_valid
+     - low in reset, and a result not yet taken is lost
+     - unchanged
+   * - apb_pready
+     - unchanged
+     - low in reset
+   * - STATUS
+     - 0 within about 100 ns after the core leaves reset
+     - 0, then the core's count within about 100 ns
+
+When both resets are asserted together the block starts from its reset state. No port takes a transfer
+while the logic behind it is in reset, and beats taken before the domain enters reset are lost.
+
+After a core reset the input ports raise ready within two cycles. Each port then takes and drops beats
+until one that carries its row-start marker (ref_row_start, cur_row_start, or bit 34 of a block's first
+seed). A beat offered in the first cycle after the reset is therefore taken once ready rises, and kept
+only if it carries the marker. Results resume at the latest row among the three first markers, and the
+first result has res_row_start high. A seed sender that was in mid-block at the reset must send its
+next seed with bit 34 low.
+
+After an APB reset apb_pready rises in the second apb_clk cycle after the domain leaves reset. A transfer
+whose setup phase falls in the reset gets one wait state, and one whose access phase meets it waits for
+apb_pready. Either completes as if it had started after the reset, so a write takes effect and a read
+returns the reset values.
+
+The testbench resets each domain alone in mid-traffic (runs core_reset, row_reset, apb_reset and
+restart), with the senders running on through the reset and the next APB transfer starting in the first
+cycle after it ends. The exact rules are in *BME interface*, section Resets.
+
+
+Scan
+----
+
+All flops except the four in the two reset synchronizers are scan flops, stitched into 16 chains by
+location after a first global placement. Chain n runs from scan_in[n] to scan_out[n]. Chains 0 to 14
+shift on core_clk and chain 15 on apb_clk. On the frozen RTL the core_clk chains hold 725 or 726 flops
+each and chain 15 holds 137 (chain list of the place stage). A synchronizer's first stage is always
+followed in its chain by its second stage.
+
+For shift, scan_en and scan_mode are both high and both clocks run at 10 ns (100 MHz). scan_en selects
+the flops' scan inputs and holds every clock gate open, and scan_mode bypasses the reset synchronizers.
+In normal operation both are held low. The constraints hold both at a constant in either mode, so no
+path from them is timed, and scan_en has a buffer tree built for slew alone. They must therefore settle
+before the clocks run. No constraint covers capture (scan_mode high with scan_en low).
+
+The kit's scan flop (SDFH) has only an inverted output, and each chain runs from QN to the next flop's
+SI. The data therefore inverts at every flop, and a chain of N flops with no other inversion returns its
+input after N shift clocks, inverted when N is odd. A test must follow the chain order to predict what
+comes out. The place stage writes that order to scan_chains.txt in the build folder, and ``make
+scan-shift`` shifts a random pattern through every chain of the stitched netlist and checks it at the
+outputs. The chain order ships with the views. In the RTL scan_out is tied low, since the chains exist
+only in the layout.
+
+
+Reserved M7 tracks
+------------------
+
+M7 runs north to south at a 0.064 um pitch. The reserved pattern repeats every 192 tracks (12.288 um),
+counted from the die's west edge, and the first 64 tracks of each period (4.096 um) belong to the chip.
+The reserved spans are x = 12.288k to 12.288k + 4.096 um for k = 0 to 15, the last from 184.320 to
+188.416 um. Of the 3,000 M7 tracks over the die, 1,024 are reserved and 1,976 are the block's own.
+
+Inside the block, M7 routing blockages cover each reserved span over the full die height, so no wire or
+supply strap of the block lies there. The block's M7 wires and straps use the other two thirds.
+
+The layout tool's abstract blocks every layer in use over the whole die, which would close the
+reserved tracks too. scripts/fix_abstract_m7.py redraws the abstract's M7 obstructions from the same
+settings. They cover the block's own spans, end a wide shape's spacing short of the nearest reserved
+track, and leave the M7 supply pins as pin shapes. M1 to M6 stay blocked over the whole die.
+scripts/check_abstract.py then judges the shipped abstract against the routed DEF. It passes only when
+every reserved track is open to a minimum-width wire, every own track is closed over the full height, and
+every M7 wire and via of its signal nets lies under an abstract shape. On the abstract as the layout tool
+writes it, it finds 1,024 of 1,024 reserved tracks blocked, and on the shipped one 0 of 1,024 blocked
+and 0 of 1,976 own tracks open (*BME design review*, finding S3). ``make views`` runs this check last
+and fails without its pass line.
+
+
+Power grid and IR drop
+----------------------
+
+The block's supply pins are its M7 straps, 0.288 um wide and running the height of the core. Each M7
+period holds three VDD and three VSS straps in its open two thirds, alternating and evenly spread:
+VDD centred 4.779, 7.509 and 10.240 um into the period and VSS 6.144, 8.875 and 11.605 um into it,
+counted from the die's west edge in periods of 12.288 um. Below them the grid has M6 straps at a 5.4 um
+pitch, M5 straps at a 2.7 um pitch and M1 and M2 rails along the cell rows, and the SRAMs' M4 supply
+bars join the M5 straps that cross them.
+
+The chip's M8 straps cross the block from west to east and feed it wherever they cross an M7 strap of
+the same net. The drop analysis assumes VDD and VSS straps on M8 each every 12.288 um, VDD at
+y = 3.072 + 12.288k um and VSS at y = 9.216 + 12.288k um from the die's south edge, so each VSS strap
+lies halfway between two VDD straps. That gives 506 VDD and 460 VSS feed points. The pattern is set in
+the layout settings (chip_m8_pitch, chip_m8_first). scripts/power_sources.tcl finds
+them on the routed DEF and writes them into the sign-off configuration (``make power_sources``, which
+``make signoff`` runs first). If the chip's M8 straps lie elsewhere, the feed points and the drop must be
+computed again.
+
+The specification limits the static drop to 3% on each rail, from the bumps to the cells. The chip's
+grid above the M8 crossings and ours below them are in series, so their drops add. We hold the block to
+1.5% per rail (10.5 mV at the typical 0.70 V) and leave the other 1.5% to the chip. Sign-off judges the
+block against the full 3%, and its figure is compared with our 1.5% share. The analysis is static, at
+the typical corner in the functional mode, with the activity of the sustained workload and 1.5 mW added
+for each SRAM at full rate, as the specification gives.
+
+The closing run measured <VDD>% on VDD and <VSS>% on VSS.
+
+
+SRAM models
+-----------
+
+The 16 window SRAMs are the kit's fakeregfile_128x64 macros and the current-block SRAM is a
+fakeregfile_64x64. The kit ships only a typical Liberty view of them and no drawn layout. Every corner
+therefore times them with the typical view, with their delays derated by 10% either way and their setup
+and hold checks grown by 10%. These figures are estimates because of it:
+
+* the setup and hold slack of every path to or from an SRAM, at SS and at FF,
+* the SRAMs' share of the power, and the drop that rests on it,
+* the SRAM read path margin in *BME design plan*, section Margins.
+
+No port reaches an SRAM without a register between them, so the port budgets and the port arcs of the
+Liberty views do not rest on the SRAM model. In the first whole sign-off run the macros drew 112.1 mW
+of the 141.0 mW on the workload at TT (est.), far above the 1.5 mW per SRAM that the specification
+gives, and the make-up of that figure was not examined. The GDS carries each SRAM as its LEF abstract, so
+DRC and LVS see the SRAMs as black boxes.
+
+
+Vt mix and leakage
+------------------
+
+The closed database may use RVT, LVT and SLVT cells. The leakage recovery ECO then swaps cells to RVT by
+slack on the routed database, without moving a cell or a wire, so the abstract, the pins and the grid
+are the same for both databases. The specification limits SLVT to 28% of cells on both databases and
+asks for at least 35% RVT after the recovery. The recovered database is the one handed off, and
+``make vt-mix-recovery`` counts its cells by flavour.
+
+The closing run measured <RVT>% RVT, <LVT>% LVT and <SLVT>% SLVT cells on the recovered database.
+Its leakage at TT is <LEAK_RECOVERED> mW, against <LEAK_CLOSED> mW on the closed database.
+
+
+Hand-off views
+--------------
+
+The hand-off set comes from the recovered database. ``make views`` builds it into the views folder of
+the recovery's build folder (build/bme_recovery/views), and ``make signoff`` builds it after both sign-off
+runs. VIEW_FROM names another routed build folder, such as the closed block's build/bme.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - View
+     - Files
+     - Content
+   * - Routed database
+     - bme.odb, bme.def
+     - the routed block in the layout tool's own format, and as DEF for other tools
+   * - GDS
+     - bme.gds
+     - the routed block with the kit's cell layouts merged in, the SRAMs as LEF abstracts
+   * - LEF abstract
+     - bme.lef
+     - pins, supply pins on M7, obstructions with the reserved M7 tracks open
+   * - Netlist
+     - bme.v
+     - the routed netlist without fill and tap cells
+   * - Liberty
+     - bme_ss.lib, bme_ff.lib, bme_tt.lib
+     - timing models of the functional mode, one corner to a session
+   * - SPEF
+     - bme_ss.spef, bme_ff.spef, bme_tt.spef
+     - sign-off's own extraction with the kit's rules, read into the session of the same corner's model
+   * - SDC
+     - bme_func.sdc, bme_shift.sdc
+     - the constraints of each mode as written out on the extracted block
+   * - Scan chains
+     - scan_chains.txt
+     - the order of the flops in each chain, from the place stage
+
+The Liberty views are written from the functional constraints without their set_driving_cell lines, so
+no arc counts the block's assumed input driver and the chip's own drivers are counted once. In the
+shipped SDC the port budgets are plain delays, each referred to the register clock pin nearest the mean
+clock arrival (-reference_pin), so the file sources no other script. The parasitics are those that
+sign-off extracted from the closed block, since a Vt swap changes no wire and the layout tool's own
+extraction reads long wires up to 19 ps worse.
+
+None of these files is committed. Each is rebuilt from a checkout with the installed tools. For
+simulation at the chip level the RTL needs the cell and SRAM models in rtl/sim.

@@ -86,18 +86,19 @@ signoff_slack: $(BUILD_DIR)/final.def
 
 # The whole run on the closed and on the recovered block, then the project's own checks and the hand-off
 # views. Each part runs even if another failed (make -k), and the call fails if any did. SIGNOFF_FLAGS takes
-# --record or --release.
+# --record or --release, which sign-off runs apart, and SIGNOFF_JOBS its job count.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff-bme signoff-recovery
 signoff:
 	$(MAKE) -k signoff-bme signoff-recovery check_floorplan equiv own-checks vt-report views
 
 signoff-bme: $(BUILD_DIR)/final.gds
 	$(MAKE) power_sources
-	signoff run signoff/bme.toml -D build=$(BUILD_DIR) -j 4 --out $(SIGNOFF_OUT)/bme $(SIGNOFF_FLAGS)
+	signoff run signoff/bme.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bme $(SIGNOFF_FLAGS)
 
 signoff-recovery: $(RECOVERY_DIR)/final.gds
-	signoff run signoff/bme_recovery.toml -D build=$(RECOVERY_DIR) -j 4 --out $(SIGNOFF_OUT)/bme_recovery \
+	signoff run signoff/bme_recovery.toml -D build=$(RECOVERY_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bme_recovery \
 		$(SIGNOFF_FLAGS)
 
 # Checks

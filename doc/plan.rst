@@ -681,10 +681,20 @@ placer filled them with other logic to about 60%, and a global route overflowed 
 Placement of the units
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The units are not fenced. Global placement is timing driven at a target density of 62%, and the pins
-are placed again within their edges after it to follow the logic. At the first placement the fill and
-the current-block buffer lie by the west pins, the lanes in the middle of the field east of the
-band, and the compare and the result queue along the east edge by the result pins.
+Global placement is timing driven at a target density of 62%, and the pins are placed again within
+their edges after it to follow the logic. At the first placement the fill and the current-block buffer
+lie by the west pins, the lanes in the middle of the field east of the band, and the compare and the
+result queue along the east edge by the result pins.
+
+One unit has a region. The seeder writes its pairs into the block context, which lies with pass control
+and the APB registers in the south, and it has more nets to the context than to its 66 pins, so the
+placer pulled the seed port's input register, its queue and the seeder to the south edge, up to 123 um
+from the seed pins. The place stage finds the unit behind the seed pins by query (the flops that the
+seed inputs reach through buffers, and the gates that feed only that unit) and gives it a region on
+the north edge, 10.8 um deep, sized to its cells at 50% density and centred on the field east of
+channel 4. Its registers then lie within 5 um of their pins. The floorplan check holds every port's
+registers within 40 um of their pins, which is where the first channel behind the macros ends on the
+west edge (run record *Seed port placement*).
 
 Pins
 ~~~~
@@ -850,6 +860,22 @@ failing endpoints of that trial lay in fit stage 7. After it the trial places at
 timing after the clock-tree repair with 60.2% RVT and 10.5% SLVT. The trial was not routed, and the
 run record *RVT trial and the spare turnaround cycle* gives its figures.
 
+
+Critical paths
+~~~~~~~~~~~~~~
+
+In the closed block the setup paths nearest their limit at SS lie in the fit units, inside the pass
+loop: stage 8 to 9, where the offset's numerator u is formed from offset_s8 (g_fit[0].u_fit.offset_s8
+to b_u_s9, +18.3 ps), and the radix-4 divider step from rem_s3 to rem_s4 (+19.3 ps). Behind them come the
+lane products (pc to pc_sum) and the seeder's projection multiplier. The turnaround is already at its
+bound of 20 cycles, so no stage can be added to the loop. What would move these paths is a faster cell
+mix, which the leakage budget limits, a carry-save form of the divider step, or clock skew: on the
+limiting paths the launching registers get their clock 37 to 48 ps after the capturing ones.
+
+Hold at FF is nearest its limit on the reference fill's write data into the window SRAMs (+2.9 ps,
+u_ref_fill.wr_data into window 0's banks). These paths rest on the SRAMs' typical-only view, so the
+figure is an estimate. Inside the logic the nearest hold paths run from pass control into the lanes
+(+15 ps at SS). All figures are from sign-off's slack check on the closed layout of commit 059c9ae.
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~

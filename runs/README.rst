@@ -200,6 +200,50 @@ records explain each run.
      - 0
      - 79,409
      - 16,342
+   * - `ir_share`_ first grid
+     - 2026-12-22
+     - 678bb67*
+     - detailed route
+     - -92.0
+     - -62,100
+     - +1.9
+     - 0
+     - 0
+     - 79,052
+     - 16,220
+   * - `ir_share`_ three M7 pairs, M5 at 2.7 um
+     - 2026-12-22
+     - 678bb67*
+     - detailed route
+     - -69.3
+     - -45,200
+     - +1.6
+     - 0
+     - 0
+     - 78,999
+     - 16,221
+   * - `ir_share`_ closing layout
+     - 2026-12-22
+     - 059c9ae
+     - sign-off slack
+     - +18.3
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 79,208
+     -
+   * - `recovery_first`_ on a closed copy
+     - 2026-12-22
+     - 97b5a7d*
+     - recovery ECO, sign-off slack
+     - +2.0
+     - 0
+     - +6.2
+     -
+     -
+     - 79,409
+     -
 
 
 .. _place_first: place_first.rst
@@ -211,3 +255,5 @@ records explain each run.
 .. _signoff_whole: signoff_whole.rst
 .. _synth_reset_bound: synth_reset_bound.rst
 .. _seed_placement: seed_placement.rst
+.. _ir_share: ir_share.rst
+.. _recovery_first: recovery_first.rst

@@ -73,7 +73,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) > $(LOGS)/gds.log 2>&1 \
 		|| { tail -20 $(LOGS)/gds.log; exit 1; }
 
-layout_image: $(BUILD_DIR)/final.gds scripts/layout_image.py
+# The README's picture shows the recovered block, which is the one handed off.
+LAYOUT_IMAGE_GDS ?= $(RECOVERY_DIR)/final.gds
+layout_image: $(LAYOUT_IMAGE_GDS) scripts/layout_image.py
 	klayout -zz -r scripts/layout_image.py -rd gds=$< -rd image=doc/layout.png -rd platform=$(PLATFORM_DIR)
 
 power_sources: $(BUILD_DIR)/final.def scripts/power_sources.tcl

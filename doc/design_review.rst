@@ -221,6 +221,6 @@ the run records in runs/ give the figures.
      - runs/signoff.csv holds only the placement and size figures of a partial run, so the record
        check has nothing to compare with.
      - low
-     - A whole run with --record on the closing layout.
-     - whole sign-off run with --record
-     - open
+     - A whole run with --record on each database, before the release runs compare with it.
+     - whole sign-off runs with --record, then --release (record *Release sign-off*)
+     - passed

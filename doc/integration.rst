@@ -8,8 +8,9 @@ its signals on M2 to M7 and puts nothing above M7, so M8 and M9 stay with the ch
 third of the M7 tracks over it is left free for the encoder core's buses. The behaviour at the ports is
 specified in *BME interface* and the design in *BME design plan*.
 
-Each measured figure below names the run that made it. The closing run is the whole sign-off run of the
-database that is handed off. Figures marked (est.) rest on the SRAMs' typical-only model.
+Each measured figure below names the run that made it. The closing run is the release run of the
+recovered database, the one handed off (``signoff run --release`` on bme_recovery, run record *Release
+sign-off*). Figures marked (est.) rest on the SRAMs' typical-only model.
 
 
 Outline and pins
@@ -139,7 +140,7 @@ Every output is driven from a register, except that ref_ready, cur_ready, seed_r
 apb_pready pass one gate that holds them low while their domain is in reset. Every input is registered
 before it meets other logic, apart from the APB port, whose response is decoded from apb_paddr and
 apb_pwdata in the setup phase. Sign-off holds the port registers to within 30 ps of the mean clock
-arrival. The first whole sign-off run (layout of commit 99fbd09) measured 7.4 ps.
+arrival. The closing run measured 7.9 ps.
 
 
 Clocks
@@ -153,8 +154,13 @@ shift       10 ns       10 ns       high
 ==========  ==========  ==========  ====================================
 
 The two clocks are asynchronous to each other. Setup is timed at SS with 25 ps of uncertainty and 5% OCV,
-and hold at SS and FF with 8 ps. Both clock trees enter from the south edge. In the first whole sign-off
-run core_clk had 257 ps of insertion delay at SS, 15.1 ps of skew and 28.4 ps of clock slew at TT.
+and hold at SS and FF with 8 ps. Both clock trees enter from the south edge. In the closing run core_clk
+reached its registers 249 ps after the pin on average at SS, with 16.7 ps of skew, and its slew was
+28.2 ps at TT.
+
+Setup in the recovered database keeps 2.05 ps at SS, the recovery's own margin, and hold keeps 2.9 ps at
+FF on the reference fill's write data into the window SRAMs (est.). Chip-level flat timing has read hold
+inside a block a few ps worse than the block alone, so those paths should be timed flat at the chip.
 
 Only the snapshot handshake and the APB reset level cross between the clocks. The request, the
 acknowledge and the APB reset level each pass a two-flop synchronizer, and the two holding registers
@@ -177,7 +183,8 @@ In scan_mode each synchronizer is bypassed and the reset comes straight from its
 multiplexer (bme_reset_mux) is an inverter and an AO22 cell of the kit (x2, SLVT), and another inverter
 turns the pin into an active-high reset. They are instantiated as kit cells so that synthesis keeps them as
 written. A behavioural multiplexer had been mapped with a redundant term that left the raw APB reset
-structurally live in the functional path (first whole sign-off run).
+structurally live in the functional path (crossings report of the whole sign-off run on commit
+99fbd09).
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -295,11 +302,15 @@ computed again.
 The specification limits the static drop to 3% on each rail, from the bumps to the cells. The chip's
 grid above the M8 crossings and ours below them are in series, so their drops add. We hold the block to
 1.5% per rail (10.5 mV at the typical 0.70 V) and leave the other 1.5% to the chip. Sign-off judges the
-block against the full 3%, and its figure is compared with our 1.5% share. The analysis is static, at
-the typical corner in the functional mode, with the activity of the sustained workload and 1.5 mW added
-for each SRAM at full rate, as the specification gives.
+block against the full 3% and, as a goal of its configuration, against the 1.5% share. The analysis is
+static, at the typical corner in the functional mode, with the activity of the sustained workload. Each
+SRAM counts its Liberty power at that activity plus the 1.5 mW at full rate that the limits add.
 
-The closing run measured <VDD>% on VDD and <VSS>% on VSS.
+The closing run measured 1.10% on VDD and 1.12% on VSS (7.69 and 7.86 mV, est.), both at the
+current-block SRAM, so the chip's grid above the M8 crossings is left 1.5%, or 1.88% if the block's
+measured drop is counted in place of its share. These figures rest on sign-off's power of 140.5 mW, of
+which the SRAMs draw 112.1 mW (est.): their Liberty power at the workload plus 1.5 mW each, which the
+limits add.
 
 
 SRAM models
@@ -315,9 +326,10 @@ and hold checks grown by 10%. These figures are estimates because of it:
 * the SRAM read path margin in *BME design plan*, section Margins.
 
 No port reaches an SRAM without a register between them, so the port budgets and the port arcs of the
-Liberty views do not rest on the SRAM model. In the first whole sign-off run the macros drew 112.1 mW
-of the 141.0 mW on the workload at TT (est.), far above the 1.5 mW per SRAM that the specification
-gives, and the make-up of that figure was not examined. The GDS carries each SRAM as its LEF abstract, so
+Liberty views do not rest on the SRAM model. In the closing run the macros drew 112.1 mW of the
+140.5 mW on the workload at TT (est.): 86.6 mW of their own Liberty power and 25.5 mW that the limits
+add, 6.6 mW per SRAM against the 1.5 mW at full rate that the specification gives. *BME design plan*,
+section Power, gives the make-up. The GDS carries each SRAM as its LEF abstract, so
 DRC and LVS see the SRAMs as black boxes.
 
 
@@ -330,8 +342,10 @@ are the same for both databases. The specification limits SLVT to 28% of cells o
 asks for at least 35% RVT after the recovery. The recovered database is the one handed off, and
 ``make vt-mix-recovery`` counts its cells by flavour.
 
-The closing run measured <RVT>% RVT, <LVT>% LVT and <SLVT>% SLVT cells on the recovered database.
-Its leakage at TT is <LEAK_RECOVERED> mW, against <LEAK_CLOSED> mW on the closed database.
+On the recovered database ``make vt-report`` counts 77.5% RVT, 18.1% LVT and 4.4% SLVT cells (78.1%,
+18.0% and 3.8% of the cell area), against 59.0%, 27.8% and 13.2% on the closed one. Its leakage at TT is
+2.24 mW (closing run), against 2.30 mW on the closed database (its release run). The SRAMs leak 2.19 mW
+of that, which no swap reaches, and the cells' share falls from 0.10 to 0.05 mW.
 
 
 Hand-off views

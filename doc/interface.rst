@@ -199,11 +199,13 @@ Current block    west   333 ps                              func
 Seed             north  417 ps                              func
 Result           east   375 ps                              func
 APB              south  40% of the apb_clk period (4 ns)    func
-Scan             south  40% of 10 ns (4 ns)                 shift
+Scan             south  40% of the chain's clock period      both
 Clocks, resets   south  resets are asynchronous inputs      both
 ===============  =====  ==================================  =========
 
-The row-id and row-start signals belong to their interfaces.
+The row-id and row-start signals belong to their interfaces. The scan budget is 333.2 ps for chains 0 to
+14 and 4 ns for chain 15 in the functional mode, and 4 ns for every chain in the shift mode, where both
+clocks run at 10 ns.
 
 Streams
 ~~~~~~~

@@ -850,8 +850,12 @@ footprints, and the swap needs no new routing. The ECO runs as a script on the f
 signed off on a configuration of its own with the same limits. The Vt mix of both databases is reported,
 with the leakage at the TT corner before and after.
 
-The first placement has 56.2% RVT, 30.5% LVT and 13.3% SLVT cells. The closed and recovered
-databases, and their leakage, have not been measured yet.
+The first placement had 56.2% RVT, 30.5% LVT and 13.3% SLVT cells. The closed database has 59.0% RVT,
+27.8% LVT and 13.2% SLVT cells (66.0%, 25.0% and 9.0% of the cell area), and the recovered one 77.5%,
+18.1% and 4.4% (78.1%, 18.0% and 3.8% of the area), by ``make vt-report`` on the routed DEFs of the
+release build. Their leakage at TT is 2.30 and 2.24 mW (sign-off power check of the release runs). The
+SRAMs leak 2.19 mW of it, which no swap reaches, so the recovery halves the cells' leakage (0.10 to
+0.05 mW) but lowers the block's by 2.3%.
 
 The RVT floor lands on the deepest stages of the pass loop, and a swap alone cannot move logic across
 a register. Before RTL freeze we therefore ran a synthesis and placement that prefers RVT, and spent
@@ -875,7 +879,8 @@ limiting paths the launching registers get their clock 37 to 48 ps after the cap
 Hold at FF is nearest its limit on the reference fill's write data into the window SRAMs (+2.9 ps,
 u_ref_fill.wr_data into window 0's banks). These paths rest on the SRAMs' typical-only view, so the
 figure is an estimate. Inside the logic the nearest hold paths run from pass control into the lanes
-(+15 ps at SS). All figures are from sign-off's slack check on the closed layout of commit 059c9ae.
+(+15 ps at SS). All figures are from sign-off's slack check on the closed layout of commit 059c9ae, and the release
+run on bme read the same.
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~
@@ -946,14 +951,24 @@ Margins
      - 218 ps x 1.1 = 240 ps (est.) of 808 ps after uncertainty
      - 568 ps for the parity select and wire to the row register
    * - Cell count
-     - 66,603 (first synthesis) against about 110,000 cells that one sign-off level can hold
-     - 39%
+     - 69,207 synthesized cells (release build) against about 110,000 cells that one sign-off level
+       can hold
+     - 37%
    * - M6 over the band
-     - global-route probe of the first placement, 90 tracks short on M6
-     - none yet
+     - the global route of the release build ends without overflow on any layer
+     - no track short
+   * - Setup, closed block
+     - +18.3 ps at SS (release run on bme), in the fit's stages 8 to 9
+     - 2.2% of the period
+   * - Setup, recovered block
+     - +2.05 ps at SS (release run on bme_recovery), the recovery's own margin of 2 ps
+     - by design
+   * - Hold
+     - +2.9 ps at FF into the window SRAMs' write data (est.), +15 ps in the logic at SS
+     - small at the SRAMs; see Critical paths
    * - IR drop
-     - 1.12% on VSS and 1.10% on VDD (sign-off ir check, closing layout of 6571c2d, SRAMs at 6.6 mW
-       each, est.) against the block's 1.5% share
+     - 1.12% on VSS and 1.10% on VDD (sign-off ir check of the release runs, SRAMs at 6.6 mW each,
+       est.) against the block's 1.5% share
      - 0.38%, and 1.5% left for the chip
 
 

@@ -244,6 +244,50 @@ records explain each run.
      -
      - 79,409
      -
+   * - `signoff_release`_ record, bme
+     - 2026-12-22
+     - 56d0bea
+     - whole sign-off
+     - +18.3
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 79,208
+     - 16,191
+   * - `signoff_release`_ record, bme_recovery
+     - 2026-12-22
+     - 05644c5
+     - whole sign-off
+     - +2.05
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 79,208
+     - 16,191
+   * - `signoff_release`_ release, bme
+     - 2026-12-22
+     - f30b1b4
+     - whole sign-off
+     - +18.3
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 79,208
+     - 16,191
+   * - `signoff_release`_ release, bme_recovery
+     - 2026-12-22
+     - f30b1b4
+     - whole sign-off
+     - +2.05
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 79,208
+     - 16,191
 
 
 .. _place_first: place_first.rst
@@ -257,3 +301,4 @@ records explain each run.
 .. _seed_placement: seed_placement.rst
 .. _ir_share: ir_share.rst
 .. _recovery_first: recovery_first.rst
+.. _signoff_release: signoff_release.rst

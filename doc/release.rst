@@ -1,0 +1,81 @@
+BME release 1.0
+===============
+
+Release 1.0 hands off the bme block as the database of its leakage recovery ECO. The closed database
+and the recovered one both passed the whole sign-off run with ``--record`` and then ``signoff run
+--release``, and the project's own checks passed on a clean checkout (run record *Release sign-off*).
+
+Content
+-------
+
+- The RTL at full size (LANES = 8), frozen at commit 65be0a0 with one change after the freeze, the reset
+  synchronizers' bypass built from kit cells (bme_reset_mux).
+- The reference model and the self-checking testbench with its 12 runs, and the four-state reset check
+  and the scan shift.
+- Constraints for the functional and the shift mode.
+- Synthesis, floorplan, power grid, scan, placement, clock tree and routing scripts, which build the
+  closed block from the frozen RTL, and the leakage recovery ECO in eco/, which makes the recovered
+  database from it.
+- Sign-off configurations for both databases (signoff/bme.toml, signoff/bme_recovery.toml) with the
+  locked limits, the block's own goal of 1.5% drop per rail, and the record of both runs
+  (runs/signoff.csv).
+- The hand-off views, built by ``make views`` from the recovered database and not committed: the routed
+  database, DEF and GDS, the LEF abstract with the reserved third of M7 open, Liberty models at SS, TT and
+  FF, the netlist, SPEF at each corner, the SDC of each mode, and the scan chain order.
+- The plan, the interface, the integration notes, the design review with the findings of the routed
+  design, and the run records.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Closed
+     - Recovered
+   * - Setup at SS / hold at FF
+     - +18.3 / +2.9 ps
+     - +2.05 / +2.9 ps
+   * - Drop, VDD / VSS (est.)
+     - 1.10% / 1.12%
+     - 1.10% / 1.12%
+   * - RVT / LVT / SLVT, share of cells
+     - 59.0 / 27.8 / 13.2%
+     - 77.5 / 18.1 / 4.4%
+   * - Leakage at TT (est.)
+     - 2.30 mW
+     - 2.24 mW
+   * - Block rate
+     - 498 cycles
+     - 498 cycles
+
+Estimates and caveats
+---------------------
+
+The kit has only a typical view of the SRAMs, so every path to or from an SRAM, the SRAMs' power and the
+drop are estimates. The closest hold paths of the block end at the window SRAMs' write data (+2.9 ps at
+FF), and chip-level flat timing has read hold inside a block a few ps worse than the block alone, so the
+chip should time those paths flat.
+
+Sign-off counts each SRAM at its Liberty power on the workload plus the 1.5 mW at full rate that the
+limits add, 6.6 mW on average, which is 4.4 times the requirements' figure. The drop of 1.12% rests on
+that power and on the chip's M8 straps at the pitch and phase that the integration notes give.
+
+The SRAMs leak 2.19 of the 2.30 mW at TT. The recovery swaps 21,464 cells and halves the cells' leakage,
+but the block's falls by 2.3%.
+
+Open items
+----------
+
+Nothing stands in signoff/pending. These are known and left as they are:
+
+- Eleven mutants over four draws survive; the plan lists each with the reason that no run fails. Only
+  the default draw and seeds 1 to 3 were run.
+- The RTL's assertions are not held off before the first reset, so an RTL run in Verilator from random
+  flop contents stops at time 0 on the reference fill's fill-rule assertion. Sign-off's bench starts from
+  zeros and its gate-level runs carry no assertions, so neither meets it.
+- No constraint covers capture (scan_mode high with scan_en low), and sign-off's DRC ran on 52 of the
+  die's 260 windows, as it draws them.
+- Synthesis cuts setup from the reset pins, which layout and sign-off time (tools/README.rst).

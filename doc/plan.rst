@@ -869,9 +869,11 @@ Critical paths
 ~~~~~~~~~~~~~~
 
 In the closed block the setup paths nearest their limit at SS lie in the fit units, inside the pass
-loop: stage 8 to 9, where the offset's numerator u is formed from offset_s8 (g_fit[0].u_fit.offset_s8
-to b_u_s9, +18.3 ps), and the radix-4 divider step from rem_s3 to rem_s4 (+19.3 ps). Behind them come the
-lane products (pc to pc_sum) and the seeder's projection multiplier. The turnaround is already at its
+loop: the product b u formed from the offset b in cycles 13 to 14 (g_fit[0].u_fit.offset_s8 to b_u_s9,
++18.3 ps), and the radix-4 divider step in cycles 8 to 9 (rem_s3 to rem_s4, +19.3 ps). Behind them come
+the lane sums (pc to pc_sum, cycle 4) and the seeder's projection multiplier. After the recovery the
+limiting paths lie at its 2 ps margin in the lanes' products and sums (cycles 3 and 4), the lane sums into
+the fit (cycle 6) and the fit's products (cycle 14). The turnaround is already at its
 bound of 20 cycles, so no stage can be added to the loop. What would move these paths is a faster cell
 mix, which the leakage budget limits, a carry-save form of the divider step, or clock skew: on the
 limiting paths the launching registers get their clock 37 to 48 ps after the capturing ones.
@@ -958,7 +960,7 @@ Margins
      - the global route of the release build ends without overflow on any layer
      - no track short
    * - Setup, closed block
-     - +18.3 ps at SS (release run on bme), in the fit's stages 8 to 9
+     - +18.3 ps at SS (release run on bme), in the fit, pass-loop cycles 13 to 14
      - 2.2% of the period
    * - Setup, recovered block
      - +2.05 ps at SS (release run on bme_recovery), the recovery's own margin of 2 ps

@@ -82,6 +82,65 @@ rate from every start state::
     FIGURE block_cycles 498
     BENCH PASS
 
+Worst paths
+-----------
+
+Setup at SS and hold at FF in the functional mode, from the release runs' timing reports. The cycle is
+the pass loop's, as the plan's Pass turnaround section counts it (cycle 0 is a pass's last read).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 30 18
+
+   * - Database
+     - Slack
+     - Start
+     - End
+     - Unit, cycle
+   * - bme, setup
+     - +18.3 ps
+     - g_fit[0].u_fit.offset_s8[3]
+     - g_fit[0].u_fit.b_u_s9[30]
+     - fit, b to b u, 13 to 14
+   * - bme, setup
+     - +19.3 ps
+     - g_fit[2].u_fit.rem_s3[16]
+     - g_fit[2].u_fit.rem_s4[32]
+     - fit, divider step, 8 to 9
+   * - bme_recovery, setup
+     - +2.1 ps
+     - g_fit[0].u_fit.offset_s8[1]
+     - g_fit[0].u_fit.b_b_s9[17]
+     - fit, b to b^2, 13 to 14
+   * - bme_recovery, setup
+     - +2.1 ps
+     - g_lane[0].u_lane.p[5]
+     - g_lane[0].u_lane.pc[15]
+     - lane, p c, 3
+   * - bme_recovery, setup
+     - +2.1 ps
+     - g_lane[1].u_lane.sp[2]
+     - g_fit[0].u_fit.sp_sp[19]
+     - lane sum into the fit, Sp^2, 6
+   * - bme_recovery, setup
+     - +2.1 ps
+     - g_lane[6].u_lane.pp[32]
+     - g_lane[6].u_lane.pp_sum[15]
+     - lane, sum of p^2, 4
+   * - both, hold
+     - +2.9 ps
+     - u_ref_fill.wr_data[91]
+     - u_window0.g_bank[1].u_sram.u_macro
+     - reference fill into an SRAM (est.), outside the loop
+   * - both, hold
+     - +5.8 ps
+     - u_pass_ctrl.r_common[2]
+     - g_fit[0].u_fit.a_spc_s9[26]
+     - pass control into the fit, 14
+
+After the recovery the limiting paths spread over the lanes' products and sums and the fit's products,
+all at the ECO's 2 ps margin, where the closed block had them in two fit stages.
+
 Own checks
 ----------
 

@@ -37,7 +37,7 @@ switch $view_step {
     }
     sdc {
         # Constraints as shipped
-        # The port budgets refer to registers near the mean clock arrival, which the sign-off helper picks
+        # The port budgets refer to registers near the mean clock arrival, which the sign-off procedure picks
         # on the extracted tree. write_sdc then gives the choice as plain -reference_pin options.
         set view_mode $::env(VIEW_MODE)
         set ::scan_enable_free 0

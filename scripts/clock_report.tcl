@@ -1,5 +1,5 @@
 # Skew and insertion delay of core_clk and apb_clk at the SS and FF corners, after clock tree synthesis.
-# laypnr or openroad -no_init -exit scripts/clock_report.tcl, with CLOCK_REPORT_ARGS="[-spef FILE] [-max_skew PS]
+# The layout tool, or openroad -no_init -exit scripts/clock_report.tcl, with CLOCK_REPORT_ARGS="[-spef FILE] [-max_skew PS]
 # [-max_insertion PS] LAYOUT" (an .odb in the layout tool, or a DEF). Wires without a SPEF are estimated.
 source flow/settings.tcl
 

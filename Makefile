@@ -4,12 +4,27 @@ include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export DESIGN_TOP := bme
-export BUILD_DIR ?= build/bme
+
+# Variant: base builds release 1.0, compact the derivative in the smaller outline (flow/variant_compact.tcl).
+# Each has its own build folders and sign-off configurations, named after it.
+VARIANT ?= base
+export FLOW_VARIANT := $(VARIANT)
+ifeq ($(VARIANT),base)
+DESIGN_NAME := bme
+VARIANT_FILES :=
+else
+DESIGN_NAME := bme_$(VARIANT)
+VARIANT_FILES := flow/variant_$(VARIANT).tcl constraints/sram_hold.sdc
+endif
+export BUILD_DIR := build/$(DESIGN_NAME)
 export NETLIST := $(BUILD_DIR)/synth/bme.v
 # The leakage recovery ECO writes its database here
-RECOVERY_DIR ?= build/bme_recovery
+RECOVERY_DIR := build/$(DESIGN_NAME)_recovery
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_RECOVERY_CONFIG := signoff/$(DESIGN_NAME)_recovery.toml
+POWER_SOURCES := signoff/$(DESIGN_NAME)_sources.toml
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(VARIANT_FILES)
 LOGS := $(BUILD_DIR)/logs
 
 # A layout stage: its script, its log, and the tail of the log when it fails
@@ -18,8 +33,8 @@ define run_stage
 	$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan power scan place cts grt route gds layout_image power_sources signoff_slack signoff \
-	lint early check_floorplan versions ci clean
+.PHONY: all synth floorplan power scan place cts grt route gds layout_image placement_image power_sources \
+	signoff_slack signoff signoff-variant lint early check_floorplan versions ci ci-flow clean
 
 all: gds
 
@@ -44,7 +59,7 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/power.odb flow/scan.tcl $(FLOW_COMMON)
 	$(call run_stage,scan)
 
 place: $(BUILD_DIR)/place.odb
-$(BUILD_DIR)/place.odb $(BUILD_DIR)/placed.def: $(BUILD_DIR)/scan.odb flow/place.tcl flow/scan_stitch.tcl \
+$(BUILD_DIR)/place.odb $(BUILD_DIR)/placed.def $(BUILD_DIR)/scan_chains.txt &: $(BUILD_DIR)/scan.odb flow/place.tcl flow/scan_stitch.tcl \
 		$(FLOW_COMMON) constraints/func.sdc
 	$(call run_stage,place)
 
@@ -73,74 +88,94 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) > $(LOGS)/gds.log 2>&1 \
 		|| { tail -20 $(LOGS)/gds.log; exit 1; }
 
-# The README's picture shows the recovered block, which is the one handed off.
+# Pictures of the recovered block, which is the one handed off: the routed layout, and the placement by unit
 LAYOUT_IMAGE_GDS ?= $(RECOVERY_DIR)/final.gds
+LAYOUT_IMAGE := doc/layout$(if $(VARIANT_FILES),_$(VARIANT)).png
 layout_image: $(LAYOUT_IMAGE_GDS) scripts/layout_image.py
-	klayout -zz -r scripts/layout_image.py -rd gds=$< -rd image=doc/layout.png -rd platform=$(PLATFORM_DIR)
+	klayout -zz -r scripts/layout_image.py -rd gds=$< -rd image=$(LAYOUT_IMAGE) -rd platform=$(PLATFORM_DIR)
 
-power_sources: $(BUILD_DIR)/final.def scripts/power_sources.tcl
-	LAYOUT_DEF=$< openroad -no_init -exit scripts/power_sources.tcl
+PLACEMENT_IMAGE_DEF ?= $(RECOVERY_DIR)/final.def
+placement_image: $(PLACEMENT_IMAGE_DEF) scripts/placement_image.py
+	$(PYTHON_EXE) scripts/placement_image.py --def $< --platform $(PLATFORM_DIR) --image doc/placement_$(DESIGN_NAME).png \
+		--title "$(DESIGN_NAME) placement"
+
+# The chip's feed points on the routed block, for sign-off's drop analysis
+power_sources: $(POWER_SOURCES)
+$(POWER_SOURCES): $(BUILD_DIR)/final.def scripts/power_sources.tcl flow/settings.tcl
+	LAYOUT_DEF=$< SOURCES_FILE=$@ openroad -no_init -exit scripts/power_sources.tcl
 
 # Sign-off of the routed block: timing and electrical checks between layouts, and the whole run
 SIGNOFF_OUT ?= build/signoff
-signoff_slack: $(BUILD_DIR)/final.def
-	signoff run signoff/bme.toml -D build=$(BUILD_DIR) --only slack,electrical,clocks -j 8 --out $(SIGNOFF_OUT)/slack
+signoff_slack: $(BUILD_DIR)/final.def $(POWER_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --only slack,electrical,clocks -j 8 \
+		--out $(SIGNOFF_OUT)/$(DESIGN_NAME)_slack
 
-# The whole run on the closed and on the recovered block, then the project's own checks and the hand-off
-# views. Each part runs even if another failed (make -k), and the call fails if any did. SIGNOFF_FLAGS takes
-# --record or --release, which sign-off runs apart, and SIGNOFF_JOBS its job count.
+# The whole run on the closed and on the recovered block of each variant, then the project's own checks and
+# the hand-off views. Each part runs even if another failed (make -k), and the call fails if any did.
+# SIGNOFF_FLAGS takes --record or --release, which sign-off runs apart, and SIGNOFF_JOBS its job count.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff-bme signoff-recovery
+.PHONY: signoff-closed signoff-recovery
 signoff:
-	$(MAKE) -k signoff-bme signoff-recovery check_floorplan equiv own-checks vt-report views
+	$(MAKE) -k signoff-variant VARIANT=base; status=$$?; $(MAKE) -k signoff-variant VARIANT=compact && exit $$status
 
-signoff-bme: $(BUILD_DIR)/final.gds
-	$(MAKE) power_sources
-	signoff run signoff/bme.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bme $(SIGNOFF_FLAGS)
+signoff-variant: signoff-closed signoff-recovery check_floorplan equiv-final own-checks vt-report views
 
-signoff-recovery: $(RECOVERY_DIR)/final.gds
-	signoff run signoff/bme_recovery.toml -D build=$(RECOVERY_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bme_recovery \
+signoff-closed: $(BUILD_DIR)/final.gds $(POWER_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME) \
 		$(SIGNOFF_FLAGS)
+
+signoff-recovery: $(RECOVERY_DIR)/final.gds $(POWER_SOURCES)
+	signoff run $(SIGNOFF_RECOVERY_CONFIG) -D build=$(RECOVERY_DIR) -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/$(DESIGN_NAME)_recovery $(SIGNOFF_FLAGS)
 
 # Checks
 lint:
 	verilator --lint-only -Wall --top-module bme $(RTL) rtl/sim/*.v
 
 early: $(BUILD_DIR)/placed.def
-	signoff run signoff/bme.toml --early $(BUILD_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def
 
-check_floorplan: $(BUILD_DIR)/placed.def
+check_floorplan: $(BUILD_DIR)/placed.def $(BUILD_DIR)/scan_chains.txt scripts/check_floorplan.tcl $(FLOW_COMMON)
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
 versions:
 	@$(TOOL_VERSIONS)
 
+# Function checks once, then each variant's flow through detailed routing with its checks
 ci: lint
 	signoff run signoff/bme.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+	$(MAKE) reset-x-rtl reset-x-netlist
+	$(MAKE) ci-flow VARIANT=base
+	$(MAKE) views VARIANT=base VIEW_FROM=build/bme
+	$(MAKE) ci-flow VARIANT=compact
+
+ci-flow:
 	$(MAKE) route
 	python3 scripts/check_route.py $(LOGS)/route.log signoff/pending
 	$(MAKE) check_floorplan
 	$(MAKE) early
-	$(MAKE) equiv
-	$(MAKE) reset-x-rtl reset-x-netlist
+	$(MAKE) equiv-final
 	$(MAKE) scan-shift vt-mix SCAN_LAYOUT=$(BUILD_DIR)/final.def VT_LAYOUT=$(BUILD_DIR)/final.def
-	$(MAKE) views VIEW_FROM=$(BUILD_DIR)
 
 clean:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(RECOVERY_DIR)
 
 # Equivalence
 # The newest netlist of the flow, or another one by EQUIV_NETLIST=FILE. The synthesis stages guide the proof
 # and must come from the run that made the netlist.
-EQUIV_DIR ?= build/equiv
+EQUIV_DIR := $(BUILD_DIR)/equiv
 EQUIV_STAGES ?= $(BUILD_DIR)/synth/stages
 EQUIV_NETLIST ?= $(or $(wildcard $(BUILD_DIR)/final.v),$(EQUIV_DIR)/place.v)
 EQUIV_RUN ?= $(EQUIV_DIR)/run-$(notdir $(basename $(EQUIV_NETLIST)))
 
-.PHONY: equiv
+.PHONY: equiv equiv-final
 equiv: $(EQUIV_NETLIST) $(NETLIST)
 	$(EQUIV_CHECK) $(EQUIV_NETLIST) $(EQUIV_RUN) $(EQUIV_STAGES) $(RTL)
+
+# The routed netlist, whether or not it was there when make started
+equiv-final: $(BUILD_DIR)/final.v $(NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD_DIR)/final.v
 
 $(EQUIV_DIR)/place.v: $(BUILD_DIR)/place.odb tools/equiv_netlist.tcl
 	@mkdir -p $(EQUIV_DIR)
@@ -149,7 +184,7 @@ $(EQUIV_DIR)/place.v: $(BUILD_DIR)/place.odb tools/equiv_netlist.tcl
 
 # Own checks
 # Each prints its PASS or FAIL line, keeps its log in CHECKS_DIR, and fails without a PASS line.
-CHECKS_DIR ?= $(BUILD_DIR)/checks
+CHECKS_DIR := $(BUILD_DIR)/checks
 SRAM_MODELS := rtl/sim/fakeregfile_128x64.v rtl/sim/fakeregfile_64x64.v
 
 # $(call own_check,NAME,LINES,TAG,COMMAND): run COMMAND into NAME.log, show the LINES that match, pass on TAG PASS
@@ -197,7 +232,7 @@ $(CHECKS_DIR)/scan/bme.v: $(SCAN_LAYOUT) scripts/def_to_verilog.tcl
 	LAYOUT_DEF=$(SCAN_LAYOUT) NETLIST_OUT=$@ openroad -no_init -exit scripts/def_to_verilog.tcl \
 		> $(CHECKS_DIR)/scan/netlist.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan/netlist.log; exit 1; }
 
-scan-shift: $(SCAN_NETLIST) $(VT_CELL_MODELS)
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(VT_CELL_MODELS)
 	$(call own_check,scan_shift,SCAN-SHIFT,SCAN-SHIFT,$(SIM_SCAN_SHIFT) scan_shift_tb tests/scan_shift_tb.sv $(SCAN_NETLIST) $(GATE_MODELS) +chains=$(SCAN_CHAINS))
 
 # Vt mix, against the leakage budget
@@ -207,10 +242,12 @@ VT_LAYOUT ?= $(BUILD_DIR)/placed.def
 RECOVERY_LAYOUT ?= $(RECOVERY_DIR)/final.def
 VT_MIX_LINES := ^(VT-MIX|Vt mix|flavour|R?VT|LVT|SLVT)
 
-vt-mix:
-	$(call own_check,vt_mix,$(VT_MIX_LINES),VT-MIX,VT_MIX_ARGS="-slvt_max $(VT_SLVT_MAX) $(VT_LAYOUT)" openroad -no_init -exit scripts/vt_mix.tcl)
+VT_CHECK ?= vt_mix
 
-vt-mix-recovery:
+vt-mix: $(VT_LAYOUT) scripts/vt_mix.tcl
+	$(call own_check,$(VT_CHECK),$(VT_MIX_LINES),VT-MIX,VT_MIX_ARGS="-slvt_max $(VT_SLVT_MAX) $(VT_LAYOUT)" openroad -no_init -exit scripts/vt_mix.tcl)
+
+vt-mix-recovery: $(RECOVERY_LAYOUT) scripts/vt_mix.tcl
 	$(call own_check,vt_mix_recovery,$(VT_MIX_LINES),VT-MIX,VT_MIX_ARGS="-slvt_max $(VT_SLVT_MAX) -rvt_min $(VT_RVT_MIN) $(RECOVERY_LAYOUT)" openroad -no_init -exit scripts/vt_mix.tcl)
 
 # Clock skew and insertion delay after clock tree synthesis
@@ -219,7 +256,7 @@ CLOCK_SPEF ?=
 CLOCK_REPORT_ARGS = $(if $(CLOCK_SPEF),-spef $(CLOCK_SPEF)) $(CLOCK_LAYOUT)
 
 clock-report: LAYOUT_THREADS = 4
-clock-report:
+clock-report: $(CLOCK_LAYOUT) $(CLOCK_SPEF) scripts/clock_report.tcl
 	$(call own_check,clock_report,^(CLOCK-REPORT|clock |core_clk |apb_clk ),CLOCK-REPORT,CLOCK_REPORT_ARGS="$(CLOCK_REPORT_ARGS)" $(LAYOUT) scripts/clock_report.tcl)
 
 # Hand-off views
@@ -306,9 +343,9 @@ $(RECOVERY_DIR)/start.def: $(RECOVERY_FROM)/final.def
 	cp $< $@
 
 # Sign-off writes the same parasitics for every corner of the kit, one file each.
-$(RECOVERY_DIR)/closed/parasitics/SS.spef: $(RECOVERY_FROM)/final.def
+$(RECOVERY_DIR)/closed/parasitics/SS.spef: $(RECOVERY_FROM)/final.def $(POWER_SOURCES)
 	@mkdir -p $(RECOVERY_LOGS)
-	signoff run signoff/bme.toml -D build=$(RECOVERY_FROM) --only parasitics -j 4 --out $(RECOVERY_DIR)/closed \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(RECOVERY_FROM) --only parasitics -j 4 --out $(RECOVERY_DIR)/closed \
 		> $(RECOVERY_LOGS)/closed_parasitics.log 2>&1 || { tail -20 $(RECOVERY_LOGS)/closed_parasitics.log; exit 1; }
 	@for corner in SS FF TT; do test -s $(@D)/$$corner.spef || { echo "no $(@D)/$$corner.spef"; exit 1; }; done
 
@@ -329,6 +366,5 @@ $(RECOVERY_DIR)/final.gds: $(RECOVERY_DIR)/final.def flow/stream_gds.py
 		|| { tail -20 $(RECOVERY_LOGS)/gds.log; exit 1; }
 
 # Vt mix of the closed and the recovered routed blocks
-vt-report:
-	$(MAKE) vt-mix VT_LAYOUT=$(RECOVERY_FROM)/final.def
-	$(MAKE) vt-mix-recovery
+vt-report: $(RECOVERY_FROM)/final.def vt-mix-recovery
+	$(MAKE) vt-mix VT_LAYOUT=$(RECOVERY_FROM)/final.def VT_CHECK=vt_mix_closed

@@ -40,8 +40,15 @@ proc read_corner_liberty {} {
 
 proc read_constraints {} {
     global func_sdc platform_dir
-    read_sdc $func_sdc
+    read_mode_sdc $func_sdc
     source $platform_dir/setRC.tcl
+}
+
+# A mode's constraints, and the variant's additions to every mode
+proc read_mode_sdc {file} {
+    global variant_sdc
+    read_sdc $file
+    foreach extra $variant_sdc { read_sdc $extra }
 }
 
 # Resume from the database of an earlier stage, at the slow corner or at both
@@ -69,6 +76,14 @@ proc constrain_pins {} {
         foreach pattern $patterns { lappend names {*}[lmap port [get_ports $pattern] { get_name $port }] }
         set_io_pin_constraint -region $edge:* -pin_names $names
     }
+}
+
+# Width in um of the channels west of SRAM pair PAIR (0 to 2), or of all three
+proc channels_west_of {pair} {
+    global channel_widths
+    set width 0.0
+    foreach channel [lrange $channel_widths 0 [expr {min($pair, 2)}]] { set width [expr {$width + $channel}] }
+    return $width
 }
 
 # West and east edges, in um, of the SRAM column that holds a slot of the map

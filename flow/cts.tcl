@@ -104,7 +104,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_mode_sdc $func_sdc
 estimate_parasitics -placement
 foreach corner $repair_corners {
     report_clock_latency -scenes $corner -digits 1 >> $build_dir/reports/cts_latency.rpt

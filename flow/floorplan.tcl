@@ -51,7 +51,8 @@ foreach inst [$block getInsts] {
 }
 set macro_width [expr {[[$db findMaster fakeregfile_128x64] getWidth] / double($dbu)}]
 set macro_height [expr {[[$db findMaster fakeregfile_128x64] getHeight] / double($dbu)}]
-set stack_gap [expr {($core_height - 3 * $macro_height) / 4}]
+# Gap between SRAM rows. Spread rows also leave it above the north row and below the south row.
+set stack_gap [expr {($core_height - 3 * $macro_height) / ($macro_rows eq "flush" ? 2 : 4)}]
 if {$stack_gap < $macro_stack_gap_min} {
     error "core height $core_height um leaves $stack_gap um between SRAM rows, less than $macro_stack_gap_min"
 }
@@ -88,7 +89,7 @@ foreach slot $sram_slots {
     }
     if {![dict exists $macros $name]} { error "no SRAM instance $name in the netlist" }
     set pair [expr {($column - 1) / 2}]
-    set x [expr {$core_margin + ($pair + 1) * $channel_width + 2 * $pair * $macro_width}]
+    set x [expr {$core_margin + [channels_west_of $pair] + 2 * $pair * $macro_width}]
     set x [expr {round($x / $site_width) * $site_width + ($column - 1) % 2 * $macro_width}]
     set mirrored [expr {$column % 2 == 0}]
     if {$mirrored} {
@@ -101,7 +102,11 @@ foreach slot $sram_slots {
         }
     }
     set x [expr {(round($x * $dbu) + $shift) / double($dbu)}]
-    set y [expr {$core_margin + $core_height - ($row + 1) * ($stack_gap + $macro_height)}]
+    if {$macro_rows eq "flush"} {
+        set y [expr {$core_margin + (2 - $row) * ($stack_gap + $macro_height)}]
+    } else {
+        set y [expr {$core_margin + $core_height - ($row + 1) * ($stack_gap + $macro_height)}]
+    }
     # The SRAM pins sit on the M4 tracks only when the origin is on a multiple of 0.048 um.
     set y [expr {round($y / 0.048) * 0.048}]
     set orient [expr {$column % 2 ? "R0" : "MY"}]
@@ -114,9 +119,9 @@ if {[llength $placed] != [dict size $macros]} {
     error "[expr {[dict size $macros] - [llength $placed]}] SRAMs have no slot"
 }
 
-set macro_band_east [expr {$core_margin + 3 * $channel_width + 6 * $macro_width}]
-puts [format "Macro band: west edge to %.2f um, channel width %.2f um, rows %.2f um apart" \
-    $macro_band_east $channel_width $stack_gap]
+set macro_band_east [expr {$core_margin + [channels_west_of 3] + 6 * $macro_width}]
+puts [format "Macro band: west edge to %.2f um, channels %s um wide, rows %.2f um apart (%s)" \
+    $macro_band_east [join $channel_widths /] $stack_gap $macro_rows]
 
 # Tie cells
 # Each tied pin, such as the SRAM write masks, gets its own tie cell next to it.

@@ -18,6 +18,7 @@ set core_bottom [expr {[$core yMin] / 1000.0}]
 set core_top [expr {[$core yMax] / 1000.0}]
 set caps {}
 foreach column {2 4} {
+    if {$inner_channel_density >= 100} break
     set west [lindex [sram_column $column] 1]
     set east [lindex [sram_column [expr {$column + 1}]] 0]
     lappend caps [create_blockage -region [list $west $core_bottom $east $core_top] -max_density $inner_channel_density]
@@ -28,8 +29,8 @@ foreach column {2 4} {
 # and every wire between the band and the lanes changes layer in it. Without a cap the global route ran a
 # track or two over on M3 and M4 there, so it takes the same cap over a channel's width.
 set band_east [lindex [sram_column 6] 1]
-lappend caps [create_blockage -region [list $band_east $core_bottom [expr {$band_east + $channel_width}] $core_top] \
-    -max_density $inner_channel_density]
+lappend caps [create_blockage -region [list $band_east $core_bottom [expr {$band_east + $channel4_width}] $core_top] \
+    -max_density $channel4_density]
 
 # Seed port region
 # The seeder writes its pairs into the block context, which lies with pass control and the APB registers in the
@@ -100,7 +101,7 @@ foreach inst [dict keys $seed_members] {
     set master [$inst getMaster]
     set seed_area [expr {$seed_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set field_west [expr {$band_east + $channel_width}]
+set field_west [expr {$band_east + $channel4_width}]
 set field_east [expr {[$core xMax] / double($dbu)}]
 set seed_width [expr {round($seed_area / $seed_region_density / $seed_region_depth / $site_width) * $site_width}]
 set seed_west [expr {round(($field_west + $field_east - $seed_width) / 2 / $site_width) * $site_width}]

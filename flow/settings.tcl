@@ -20,6 +20,8 @@ set design_top bme
 set build_dir $::env(BUILD_DIR)
 set thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
 set func_sdc constraints/func.sdc
+# Constraints that the variant adds to every mode
+set variant_sdc {}
 set scan_enable_free 1
 
 # Floorplan
@@ -29,8 +31,14 @@ set core_margin 1.08
 # Core outline frozen at RTL freeze, from 63% of the synthesized cells and macros at 3:2
 set frozen_core_size {189.864 126.630}
 set macro_halo 1.08
-set channel_width 10.8
+# Channel k lies west of SRAM pair k (1 to 3); channel 4 is the strip of the field east of column 6.
+set channel_widths {10.8 10.8 10.8}
+set channel4_width 10.8
+# SRAM rows spread evenly over the core height, or the outer rows on the core's north and south edges
+set macro_rows spread
 set macro_stack_gap_min 4.32
+# Floorplan check: starting utilization, and the range in percent for the placed design
+set floorplan_utilization {0.63 63 72}
 # Phase in nm of the SRAM pins' west edge within the common period of the M3 tracks (9 nm + 36 nm k) and
 # the M5 tracks (12 nm + 48 nm k). An R0 column's pins then start 17 nm past an M5 track with an M3 track
 # 4 nm in, and an MY column's pins 1 nm past an M5 track with an M3 track 8 nm in.
@@ -85,9 +93,10 @@ set scan_domains {core_clk {0 14} apb_clk {15 15}}
 # Repair and timing keep to the cells that synthesis may use.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*}
 set place_density 0.62
-# Density cap in percent over the channels between SRAM pairs and channel 4, for their window logic and hold
-# buffers
+# Density cap in percent over the channels between SRAM pairs and over channel 4, for their window logic and
+# hold buffers
 set inner_channel_density 50
+set channel4_density 50
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -126,3 +135,8 @@ set slew_margin 10
 # Plain fillers only: decap cells dropped in after routing can break spacing to the wires. Each gap takes
 # the flavour of its neighbours, so all three are offered.
 set fill_cells [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
+
+# Variant
+# FLOW_VARIANT names a file of settings that override the ones above; base builds release 1.0.
+set flow_variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
+if {$flow_variant ne "base"} { source flow/variant_$flow_variant.tcl }

@@ -44,7 +44,7 @@ switch $view_step {
         read_slow_liberty
         read_layout
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-        read_sdc constraints/$view_mode.sdc
+        read_mode_sdc constraints/$view_mode.sdc
         write_sdc -digits 3 $views_dir/bme_$view_mode.sdc
         report_worst_slack -max -digits 1
         report_worst_slack -min -digits 1
@@ -67,7 +67,7 @@ switch $view_step {
         } else {
             extract_to $views_dir/$name.spef
         }
-        read_sdc $work_dir/func_views.sdc
+        read_mode_sdc $work_dir/func_views.sdc
         report_worst_slack -max -digits 1
         report_worst_slack -min -digits 1
         write_timing_model -library_name $name -cell_name $design_top $views_dir/$name.lib

@@ -23,8 +23,9 @@ proc verdict {ok name detail} {
 proc um {value} { expr {$value / $::dbu} }
 
 # Settings against the specification
-verdict [expr {$core_utilization == 0.63 && $core_aspect == 1.5}] settings/outline \
-    "utilization $core_utilization, width over height $core_aspect"
+lassign $floorplan_utilization start placed_min placed_max
+verdict [expr {$core_utilization == $start && $core_aspect == 1.5}] settings/outline \
+    "starting utilization $core_utilization, width over height $core_aspect"
 verdict [expr {3 * $m7_reserved_tracks == $m7_period_tracks}] settings/m7 \
     "$m7_reserved_tracks of every $m7_period_tracks M7 tracks reserved"
 verdict [expr {$signal_layers eq "M2-M7" && [lindex [split $clock_layers -] 1] eq "M7"}] settings/layers \
@@ -48,12 +49,20 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { lappend macros $inst }
 }
 set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
-verdict [expr {$utilization >= 63 && $utilization <= 72}] outline/utilization \
-    [format "%.1f%% of the core (63 to 72%% after placement)" $utilization]
+verdict [expr {$utilization >= $placed_min && $utilization <= $placed_max}] outline/utilization \
+    [format "%.1f%% of the core (%g to %g%% after placement)" $utilization $placed_min $placed_max]
+if {[llength $frozen_core_size]} {
+    lassign $frozen_core_size frozen_width frozen_height
+    verdict [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001}] \
+        outline/frozen [format "core %.3f x %.3f um, die %.1f um2" $core_width $core_height \
+        [expr {[um [$die dx]] * [um [$die dy]]}]]
+}
 
 # SRAM slots and orientation
 set macro_width [um [[[lindex $macros 0] getMaster] getWidth]]
-set band_east [expr {[um [$core xMin]] + 3 * $channel_width + 6 * $macro_width + 0.2}]
+set channels_west {0.0}
+foreach width $channel_widths { lappend channels_west [expr {[lindex $channels_west end] + $width}] }
+set band_east [expr {[um [$core xMin]] + [lindex $channels_west end] + 6 * $macro_width + 0.2}]
 set slot_faults {}
 foreach slot $sram_slots {
     lassign $slot column row window bank
@@ -62,7 +71,7 @@ foreach slot $sram_slots {
     if {$inst eq "NULL"} { lappend slot_faults "$name missing"; continue }
     set box [$inst getBBox]
     set pair [expr {($column - 1) / 2}]
-    set west [expr {[um [$core xMin]] + ($pair + 1) * $channel_width + ($column - 1) * $macro_width}]
+    set west [expr {[um [$core xMin]] + [lindex $channels_west [expr {$pair + 1}]] + ($column - 1) * $macro_width}]
     set orient [expr {$column % 2 ? "R0" : "MY"}]
     if {abs([um [$box xMin]] - $west) > 0.06} { lappend slot_faults "$name not in column $column" }
     if {[$inst getOrient] ne $orient} { lappend slot_faults "$name is [$inst getOrient], not $orient" }

@@ -1,11 +1,12 @@
-# Writes signoff/bme_sources.toml: the points where the chip's M8 straps will feed the block's M7 straps.
-# openroad -no_init -exit scripts/power_sources.tcl, with LAYOUT_DEF (default: the build's final.def).
+# Writes the feed points where the chip's M8 straps will feed the block's M7 straps (SOURCES_FILE, default
+# signoff/bme_sources.toml). openroad -no_init -exit scripts/power_sources.tcl, with LAYOUT_DEF (default: the
+# build's final.def).
 # The chip's VDD and VSS straps on M8 cross the block as the layout settings give them (chip_m8_pitch,
 # chip_m8_first). Every crossing with an M7 strap of the same net is a feed point.
 source flow/settings.tcl
 
 set layout_def [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "$build_dir/final.def"}]
-set output signoff/bme_sources.toml
+set output [expr {[info exists ::env(SOURCES_FILE)] ? $::env(SOURCES_FILE) : "signoff/bme_sources.toml"}]
 set m8_pitch $chip_m8_pitch
 set m8_first $chip_m8_first
 

@@ -33,7 +33,7 @@ define run_stage
 	$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan power scan place cts grt route gds layout_image placement_image power_sources \
+.PHONY: all synth floorplan power scan place cts grt congestion route gds layout_image placement_image power_sources \
 	signoff_slack signoff signoff-variant lint early check_floorplan versions ci ci-flow clean
 
 all: gds
@@ -79,6 +79,12 @@ route: $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/route.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: \
 		$(BUILD_DIR)/grt.odb flow/route.tcl $(FLOW_COMMON) constraints/func.sdc
 	$(call run_stage,route)
+
+# Tightest areas of the global route and what stands in them
+congestion: $(BUILD_DIR)/reports/congestion_map.rpt
+$(BUILD_DIR)/reports/congestion_map.rpt: $(BUILD_DIR)/grt.odb scripts/congestion_map.tcl
+	$(LAYOUT) scripts/congestion_map.tcl > $(LOGS)/congestion_map.log 2>&1 || { tail -20 $(LOGS)/congestion_map.log; exit 1; }
+	@tail -14 $@
 
 # GDS, layout picture and the chip's feed points
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

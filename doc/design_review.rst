@@ -224,3 +224,142 @@ the run records in runs/ give the figures.
      - A whole run with --record on each database, before the release runs compare with it.
      - whole sign-off runs with --record, then --release (record *Release sign-off*)
      - passed
+
+Findings of the review of release 1.0
+-------------------------------------
+
+A rebuild of release 1.0 from a clean checkout was compared with the README and the make targets. Its
+figures matched the README. It found F1 to F3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 26 17 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - make -j2 signoff SIGNOFF_JOBS=6 from a clean checkout failed at once in vt-mix, vt-mix-recovery
+       and clock-report ("cannot read build/bme/placed.def", "cannot read build/bme_recovery/final.def",
+       "cannot read build/bme/cts.odb"), because these targets did not depend on the files that they
+       read.
+     - medium
+     - Every own-check target depends on the layouts and scripts that it reads, the closed block's Vt
+       check has a log of its own, and the routed netlist's equivalence has its own target
+       (equiv-final).
+     - make -j2 signoff-variant from a clean checkout, for each variant (record *Compact derivative
+       sign-off*)
+     - passed
+   * - F2
+     - The README's picture shows the SRAMs, but the standard cells can hardly be seen at its size.
+     - low
+     - scripts/placement_image.py draws each placed cell coloured by its unit, and the README opens with
+       the picture of the handed-off compact block.
+     - make placement_image for each variant (doc/placement_bme.png, doc/placement_bme_compact.png)
+     - passed
+   * - F3
+     - The record of a whole run names the worst setup and hold paths but not where routing is tight.
+     - low
+     - scripts/congestion_map.tcl maps the guides of the global route against the free tracks in
+       4.32 um tiles and names the SRAMs and units in the busiest ones (make congestion), and the
+       records of the compact floorplans give it with the router's tightest area.
+     - make congestion (record *Compact floorplan*)
+     - passed
+
+Review of the compact derivative's plan
+---------------------------------------
+
+Before its first layout, the plan's section *Compact derivative* was reviewed by a reviewer who had no
+part in it and got only the requirements and the plan. The section was then amended, and each finding
+below is covered by a trial or run of the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 26 17 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Channel 4 was to shrink from 10.8 um at a 50% cap to 5.4 um at 60%, which leaves 64% less free row
+       width exactly where the tightest gcell of 1.0 lies, and the shorter band does not lower the 901
+       nets that cross column 6 on M6.
+     - high
+     - Channel 4 keeps 10.8 um and 50%. The wider inner row gaps offer M2 and M4 across the band in
+       place of M6 over column 6.
+     - global route of each compact trial (record *Compact floorplan*)
+     - passed: trial 2 ends without overflow, tightest gcell 117%, in the band's north row
+   * - C2
+     - Inner channels of 5.4 um hold 112 M5 and 150 M3 tracks, fewer than the 292 pins of a facing
+       pair, and at half of the tracks less than the 160 nets that run along a channel. Uncapped, the
+       placer would fill them as in the 332-track overflow of 1.0.
+     - high
+     - Channels 2 and 3 are 6.48 um (the 6.6 um of the 1.0 rule, on the site grid), capped at 65% in
+       trial 1 and 50% in trial 2.
+     - global route of trials 1 and 2, detailed route of trial 2
+     - passed: trial 1 (65%) overflowed 3 tracks at channel 3's pin edge, trial 2 (50%) none
+   * - C3
+     - Flush rows were said to raise the tracks across the band from 600 to 930, but 1.0's four gaps
+       hold 25.8 um of height against 19.1 um now.
+     - medium
+     - The plan compares like with like: the height that the rows leave is the same for two or four
+       gaps, and two put it where the global route of 1.0 shows the traffic (its busiest tiles lie in
+       the inner gaps).
+     - make congestion on 1.0 and on each compact trial
+     - passed
+   * - C4
+     - Shared out over the strips, the routed cells leave the field at about 74.5 to 77%, so the band
+       redesign saves the field at most a point.
+     - medium
+     - The plan states the field figure (about 77%, est.) and that the outline sets it. The trials are
+       judged on overflow and the tightest areas.
+     - global route of each trial, placement picture by unit
+     - passed: 76% of the core after the clock tree, no overflow in trial 2
+   * - C5
+     - A hold time that scales like the kit's cells shrinks at FF and grows 1.42 times at SS, so a
+       margin of 25% at FF points the wrong way and misses SS by 8.5 ps.
+     - medium
+     - The check at every SRAM input is 50 x 1.42 + 6 = 77 ps at every corner, early only, so setup keeps
+       the 10% derate.
+     - sign-off slack of bme_compact and bme_compact_recovery at SS and FF
+     - see *Compact derivative sign-off*
+   * - C6
+     - The section called the derivative the same netlist as 1.0, but its 10,617 um2 differ from the
+       10,413 um2 from which 1.0's outline was frozen.
+     - low
+     - The section names the release netlist (commit 96bb3b0, after the reset bypass) and the change
+       since RTL freeze.
+     - plan text
+     - passed
+   * - C7
+     - The channel logic was counted against 327 um2 of rows per facing pair, where that is the whole
+       channel, and without the buffers of the new hold margin.
+     - low
+     - Counted against the whole channel, 518 um2 at 6.48 um, with the margin's buffers named.
+     - placement of trial 2 (record *Compact floorplan*)
+     - passed
+   * - C8
+     - The feed points drop by 13% on VDD and 7% on VSS, not by about 10%.
+     - low
+     - The plan gives 440 and 430 feed points and about 1.27% and 1.20% (est.).
+     - sign-off ir of bme_compact
+     - see *Compact derivative sign-off*
+   * - C9
+     - The 40 um port-register bound came from the end of the first inner channel, which now lies
+       34 to 35 um in.
+     - low
+     - The bound is a setting, 36 um for the derivative.
+     - make check_floorplan VARIANT=compact
+     - passed
+   * - C10
+     - The section left out the views, the Vt reports, the recovery margin and CI.
+     - low
+     - Named in the section, and built by make VARIANT=compact and make ci.
+     - make views, vt-report and ci on the derivative
+     - see *Compact derivative sign-off*

@@ -607,7 +607,7 @@ Macro slot map
 ~~~~~~~~~~~~~~
 
 The SRAMs stand at the west in three rows of six columns, one slot empty. The rows are spread evenly
-over the core height, with 6.19 um between rows and above and below them. Each macro has all its
+over the core height, with 6.46 um between rows and above and below them. Each macro has all its
 signal pins on one long edge, on M4 at a 0.144 um pitch, and a macro origin is snapped to 0.048 um so
 that the pins fall on the M4 tracks. Columns 1 and 2, 3 and 4, and 5 and 6 stand back to back. Odd
 columns are placed R0, with their pins to the west, and even columns MY, with their pins to the east,
@@ -676,7 +676,8 @@ lies 3 x 10.8 + 6 x 8.36 = 82.6 um from the core's west edge.
 
 During global placement a density cap of 50% covers the two inner channels (2 and 3). Without it the
 placer filled them with other logic to about 60%, and a global route overflowed 332 tracks, against
-92 with the cap (see Routing layers).
+92 with the cap (see Routing layers). Channel 4 takes the same cap over a strip 10.8 um wide east of
+column 6.
 
 Placement of the units
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -972,6 +973,171 @@ Margins
      - 1.12% on VSS and 1.10% on VDD (sign-off ir check of the release runs, SRAMs at 6.6 mW each,
        est.) against the block's 1.5% share
      - 0.38%, and 1.5% left for the chip
+
+
+Compact derivative
+------------------
+
+Each of the chip's eight encoder cores holds one instance of the block, so its die counts eight times.
+The derivative bme_compact is the RTL and synthesis of release 1.0 (commit 96bb3b0, with the reset
+bypass built from kept cells) in a 3:2 outline of at most 22,250 um2, which is 90% of the 1.0 die. Every other target of the specification holds as for 1.0. The flow builds it from
+the same scripts with the variant setting compact (flow/variant_compact.tcl, make VARIANT=compact),
+into build/bme_compact, and its sign-off configurations are signoff/bme_compact.toml and
+signoff/bme_compact_recovery.toml.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the core h um high and 1.5 h wide, and the margin of 1.08 um on each side, the die is
+(1.5 h + 2.16)(h + 2.16) um2, which stays within 22,250 um2 for h up to 119.99 um. The largest whole
+number of rows is 444, so the core is 119.880 um high and 179.820 um wide (3,330 sites), and the die
+is 181.980 by 122.040 um (22,209 um2, 89.8% of 1.0). The core has 21,557 um2.
+
+The netlist of release 1.0 has 10,617 um2 of cells (flops at the size of their scan flops) and
+4,728 um2 of SRAM, so the starting utilization is 71.2%, against 63% for 1.0. The 1.0 outline was
+frozen from 10,413 um2 at RTL freeze, before the reset bypass and the synthesis change that followed
+it. The routed 1.0 block holds 11,592 um2
+of standard cells with taps (release build). The same cells would fill 75.7% of the compact core
+(est.), against 67.9% in 1.0.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+We counted the cell area of the routed 1.0 block in 10 um columns of the core:
+
+===========================  ============  =================================================
+Columns (um from the die's   Cell density  Content
+west edge)
+===========================  ============  =================================================
+0 to 10                      72%           channel 1: reference and current-block port queues
+10 to 90                     10 to 32%     SRAM band: inner channels and row gaps
+90 to 190                    53 to 72%     field: lanes, fit units, control
+===========================  ============  =================================================
+
+The band's inner channels are 10.8 um wide, but their own logic (the parity select and row register of
+three phase pairs and the hold buffers on the SRAM inputs) needs about 200 um2 of rows each (est.), a
+fifth of their 1,036 um2. With the band as it is in a core of 21,557 um2, the field east of the band
+would run near 76%. After the SRAMs and their 1.08 um keep-outs about 15,900 um2 of rows remain (est.),
+so the cells need 73% of them on average wherever they are. Shared out by the plan below (channel 1
+and the gaps at 73%, channels 2 and 3 and channel 4 at their caps), the field east of channel 4 runs at
+about 77% (est.). The outline, not the band, sets that figure, and the band can only keep strips that
+hold a fraction of what their rows could take to those that the wiring needs.
+
+Macro band
+~~~~~~~~~~
+
+The slot map, the column pairs and the orientations of 1.0 stay, so in channels 2 and 3 the two row
+parities of one phase still face each other across the channel, and the parity select and row register
+stand between them. What changes is the space around the macros.
+
+* Rows. The north row stands on the core's north edge and the south row on its south edge, and the
+  middle row is centred. The height that the rows leave, 19.1 um, is the same whether it is shared out
+  as four gaps (4.77 um each, spread as in 1.0) or two (9.54 um each). In the global route of 1.0 the
+  busiest 4.32 um tiles of the die all lie in the two inner gaps (104% of their free M2 to M7 tracks
+  at (25.9, 43.2) um, 99% at (51.8, 43.2) and (51.8, 82.1) um), while the outer gaps by the core's edge
+  carry little. Two gaps put the whole 19.1 um where the traffic is, about 930 tracks on M2 and M4
+  against 630 in the inner gaps of 1.0, and each holds 7.4 um of rows (27 rows) that cells can use.
+* Channel 1 (west edge to column 1) stays 10.8 um. It takes the reference and current-block pins, their
+  input registers and three-entry queues (about 1,580 flops), and column 1's parity select, about
+  800 um2 of cells (est.). At 73% that needs 9.3 um of rows, and the channel has 9.72 um.
+* Channels 2 and 3 shrink from 10.8 to 6.48 um, which leaves 4.32 um of rows between the keep-outs.
+  We size them by the rule of 1.0: about 160 nets run along a channel (write data of both parities,
+  read and write addresses and enables), and at half of the M3 and M5 tracks (24.3 a micron) they need
+  6.6 um. The macros block only M1 to M4, so M5 to M7 over the macros add room for these nets, but
+  every pin's M4 stub and its via to M5 must lie in the channel and its keep-outs, which is why the
+  channel cannot shrink further. The channel's own logic, about 200 um2 (est.), takes 39% of its
+  518 um2 of rows. A cap of 65% left 3 tracks of overflow at channel 3's pin edge in the first trial,
+  so the placer may fill it to 50%, as in 1.0, which leaves room for the hold buffers of the SRAM hold
+  margin below (record *Compact floorplan*).
+* Channel 4, the strip of the field east of column 6, takes column 6's parity select, the current-block
+  SRAM's read data and every wire that changes layer between the band and the lanes. It keeps the
+  10.8 um and the density cap of 50% that it has in 1.0, because the tightest gcell of 1.0 lies at its
+  edge.
+
+The band's east edge moves from 83.64 to 75.00 um from the die's west edge, and the field east of
+channel 4 is 95.1 um wide. The cells (10,617 um2 at synthesis) take 63% of the core outside the
+SRAMs, against 55% in 1.0, so the target density of global placement rises from 62% to 72%.
+
+Congestion at the band's east edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route of the 1.0 release build ends without overflow at 28% of all tracks, but its first
+routes overflowed 37,372 tracks, and its tightest gcell, at (80.9, 104.9) um, is 121% of what detailed
+routing can fill, with 4.0% of the die above 100%. That gcell lies over column 6's north SRAM, 2.7 um
+west of its pins, where M1 to M4 are blocked. The same global route counts 901 nets that cross
+column 6 on M6, 53% of the free M6 tracks, against 521 over column 1. Every wire from the channels to
+the lanes crosses column 6 on M6 and comes down beside the via stacks of column 6's own pins.
+
+The derivative answers this in two ways. The two inner row gaps are twice as high and offer M2 and M4
+across the band, so the row registers in the channels can send their outputs east below M6 instead of
+over column 6. Channel 4 keeps its width and cap, so the layer changes at the band's edge find free
+tracks. The band is also 8.6 um shorter, which shortens each wire over it but does not lower the number
+that cross column 6, and the core is 5% lower, which leaves fewer M6 tracks for them (about 56% of the
+free ones, est.). The first placement and global route of each floorplan are judged on the router's
+tightest area, its share of the die above 100%, and the busiest tiles of our own map of the guides
+(make congestion), and the run record names what stands there.
+
+Pins and the seed region
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep their edges and layers. The shorter edges (west and east) are 119.88 um long, so the
+398 west pins stand one per 0.30 um, on every sixth M4 track, against one per 0.32 um in 1.0, and the
+135 east pins one per 0.89 um. The north edge carries the 66 seed pins and the south edge the 119 APB,
+scan, clock and reset pins, both on M5 over the 180 um of the longer edges. The seed region keeps its
+depth (10.8 um) and density (50%) and stays centred on the field east of channel 4, which is now
+95.1 um wide. The port-register bound follows its rule from 1.0, the end of the first channel behind
+the macros on the west edge, which is now 35.1 um in (channel 1, one pair and channel 2), so the
+floorplan check holds the derivative's port registers within 36 um of their pins.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is that of 1.0: the same straps and pitches, three M7 pairs in the open two thirds of every
+M7 period counted from the die's west edge, and the chip's M8 straps at a 12.288 um pitch with the same
+first offsets. The smaller die has 440 VDD and 430 VSS feed points against 506 and 460, 13% and 7%
+fewer for the same current, so the drop should rise from 1.10% and 1.12% to about 1.27% and 1.20%
+(est.), still under the block's 1.5% share. The sign-off drop check of the compact block settles it.
+
+SRAM hold margin
+~~~~~~~~~~~~~~~~
+
+In 1.0 the thinnest margin was hold into the window SRAMs, +2.9 ps at FF on the SRAMs' typical-only
+view, and the integration notes left that risk to the chip's flat timing. The derivative carries its
+own margin. The view gives one hold time (50 ps) for every corner, and the constraints grow it by 10%
+to 55 ps. A macro's hold time is the difference of internal clock and data delays, and the view does
+not say which way it moves with the corner. If it scales like the kit's cells it shrinks at FF
+(BUFx2: 16.7 ps at FF, 22.2 ps at TT, 31.6 ps at SS at the same load) but grows 1.42 times at SS. We
+therefore take the widest spread, 50 x 1.42 = 71 ps, at every corner, and add 6 ps because flat timing
+at the chip reads hold inside a block 4 to 6 ps worse than the block alone. The hold check at every
+SRAM input is 77 ps, an early-only derate of 1.54 on the view's value (constraints/sram_hold.sdc), so
+setup keeps the 10% of 1.0. The layout's hold repair and sign-off both apply it in every mode, and the
+repair keeps its own 10 ps on top, which covers the 7 ps by which sign-off read these endpoints worse
+than the layout tool did in 1.0 (+2.9 ps against at least +10 ps). At FF the SRAM write data had
++2.9 ps against 55 ps in 1.0, so about 22 ps of delay goes onto those inputs, two or three hold
+buffers each (est.).
+
+What moved from 1.0
+~~~~~~~~~~~~~~~~~~~
+
+=====================  ======================  ======================  ==================================
+Item                   1.0                     Compact                 Reason
+=====================  ======================  ======================  ==================================
+Die                    192.024 x 128.790 um    181.980 x 122.040 um    at most 22,250 um2 at 3:2
+Starting utilization   63%                     71.2%                   the outline sets it
+SRAM rows              spread, gaps 6.46 um    flush, gaps 9.5 um      rows in the gaps, M2 and M4 across
+Channel 1              10.8 um                 10.8 um                 filled by the port queues
+Channels 2 and 3       10.8 um, cap 50%        6.48 um, cap 50%        wiring along the channel
+Channel 4              10.8 um, cap 50%        10.8 um, cap 50%        tightest gcell of 1.0 at its edge
+Band east edge         83.64 um                75.00 um                narrower channels
+Port registers         within 40 um            within 36 um            end of the first inner channel
+Placement density      62%                     72%                     8 points above the cells' share
+SRAM hold              55 ps check             77 ps check             carried in the block
+=====================  ======================  ======================  ==================================
+
+The derivative also gets its own leakage recovery (the same ECO script, its 2 ps setup margin measured
+again on the compact database), Vt reports of both databases, hand-off views from its recovered
+database with the abstract's M7 check at the new width, and a CI run of its flow through detailed
+routing with its checks.
 
 
 Verification

@@ -14,6 +14,18 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # reroutes only around them, which cleared the last three in 15 s.
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+# The compact block's second call left one M6 short at an SRAM pin edge, and the router's advice is a
+# further call from its wires. Calls go on while violations remain, two more at most.
+proc router_violations {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+for {set call 3} {$call <= 4 && [router_violations $build_dir/reports/route_drc.rpt] > 0} {incr call} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+}
 
 # Fill
 filler_placement $fill_cells

@@ -39,6 +39,9 @@ set macro_rows spread
 set macro_stack_gap_min 4.32
 # Floorplan check: starting utilization, and the range in percent for the placed design
 set floorplan_utilization {0.63 63 72}
+# Port registers within this distance of their pins: where the first channel behind the macros ends on the
+# west edge (the strip, one SRAM pair and the channel, 39.4 um)
+set port_register_distance 40.0
 # Phase in nm of the SRAM pins' west edge within the common period of the M3 tracks (9 nm + 36 nm k) and
 # the M5 tracks (12 nm + 48 nm k). An R0 column's pins then start 17 nm past an M5 track with an M3 track
 # 4 nm in, and an MY column's pins 1 nm past an M5 track with an M3 track 8 nm in.

@@ -126,10 +126,9 @@ foreach bterm [$block getBTerms] {
 verdict [expr {![llength $misplaced]}] pins/sides "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
 
 # Port registers by their pins
-# A port's first registers belong between its pins and the first channel behind the macros along its edge. On
-# the west edge that channel ends 39.4 um in (the strip, one SRAM pair and the channel), so no register may lie
-# more than 40 um from its pin, measured along x and y. The seeder's registers once lay 123 um from theirs.
-set port_register_distance 40.0
+# A port's first registers belong between its pins and the first channel behind the macros along its edge
+# (port_register_distance in the settings), measured along x and y. The seeder's registers once lay 123 um from
+# theirs.
 proc port_registers {net direction} {
     set found {}
     foreach iterm [$net getITerms] {

@@ -289,6 +289,28 @@ records explain each run.
      - 79,208
      - 16,191
 
+   * - `compact_floorplan`_ trial 1
+     - 2026-12-22
+     - bd6c66b*
+     - global route
+     - +8.3
+     - 0
+     - +10.9
+     - 3
+     -
+     -
+     - 16,359
+   * - `compact_floorplan`_ trial 2
+     - 2026-12-22
+     - bd6c66b*
+     - detailed route
+     - +16.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     -
+     - 16,350
 
 .. _place_first: place_first.rst
 .. _cts_sram_clocks: cts_sram_clocks.rst
@@ -302,3 +324,4 @@ records explain each run.
 .. _ir_share: ir_share.rst
 .. _recovery_first: recovery_first.rst
 .. _signoff_release: signoff_release.rst
+.. _compact_floorplan: compact_floorplan.rst

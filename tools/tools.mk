@@ -8,6 +8,8 @@ SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 
 # Layout: one stage script, run from the repository root
 LAYOUT = PNR_THREADS=$(LAYOUT_THREADS) laypnr -exit
+# Layout at a thread count of its own: $(call LAYOUT_AT,THREADS) SCRIPT
+LAYOUT_AT = PNR_THREADS=$(1) laypnr -exit
 
 # Simulation
 SIMULATE = poppy sim

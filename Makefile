@@ -76,7 +76,7 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb flow/grt.tcl $(FLOW_COMMON) constrain
 		|| { echo "global route ends with overflow: $(BUILD_DIR)/reports/grt_congestion.rpt"; rm -f $@; exit 1; }
 
 route: $(BUILD_DIR)/route.odb
-$(BUILD_DIR)/route.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: \
+$(BUILD_DIR)/route.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: \
 		$(BUILD_DIR)/grt.odb flow/route.tcl $(FLOW_COMMON) constraints/func.sdc
 	$(call run_stage,route)
 
@@ -261,9 +261,8 @@ CLOCK_LAYOUT ?= $(BUILD_DIR)/cts.odb
 CLOCK_SPEF ?=
 CLOCK_REPORT_ARGS = $(if $(CLOCK_SPEF),-spef $(CLOCK_SPEF)) $(CLOCK_LAYOUT)
 
-clock-report: LAYOUT_THREADS = 4
 clock-report: $(CLOCK_LAYOUT) $(CLOCK_SPEF) scripts/clock_report.tcl
-	$(call own_check,clock_report,^(CLOCK-REPORT|clock |core_clk |apb_clk ),CLOCK-REPORT,CLOCK_REPORT_ARGS="$(CLOCK_REPORT_ARGS)" $(LAYOUT) scripts/clock_report.tcl)
+	$(call own_check,clock_report,^(CLOCK-REPORT|clock |core_clk |apb_clk ),CLOCK-REPORT,CLOCK_REPORT_ARGS="$(CLOCK_REPORT_ARGS)" $(call LAYOUT_AT,4) scripts/clock_report.tcl)
 
 # Hand-off views
 # The recovered database by default; VIEW_FROM names another routed build folder, such as the closed one.
@@ -356,12 +355,11 @@ $(RECOVERY_DIR)/closed/parasitics/SS.spef: $(RECOVERY_FROM)/final.def $(POWER_SO
 	@for corner in SS FF TT; do test -s $(@D)/$$corner.spef || { echo "no $(@D)/$$corner.spef"; exit 1; }; done
 
 RECOVERY_OUTPUTS := $(addprefix $(RECOVERY_DIR)/,route.odb final.def final.v)
-$(RECOVERY_OUTPUTS): override LAYOUT_THREADS = 4
 $(RECOVERY_OUTPUTS) &: $(RECOVERY_FROM)/route.odb $(RECOVERY_PARASITICS)/SS.spef $(RECOVERY_DIR)/start.def \
 		$(wildcard eco/*.tcl) $(FLOW_COMMON) constraints/func.sdc
 	@mkdir -p $(RECOVERY_LOGS)
 	RECOVERY_FROM=$(RECOVERY_FROM) RECOVERY_PARASITICS=$(RECOVERY_PARASITICS) BUILD_DIR=$(RECOVERY_DIR) \
-		$(LAYOUT) eco/recovery.tcl > $(RECOVERY_LOGS)/recovery.log 2>&1 \
+		$(call LAYOUT_AT,4) eco/recovery.tcl > $(RECOVERY_LOGS)/recovery.log 2>&1 \
 		|| { tail -20 $(RECOVERY_LOGS)/recovery.log; exit 1; }
 	@grep '^recovery: ' $(RECOVERY_LOGS)/recovery.log | tail -7
 

@@ -15,6 +15,38 @@ bme,setup_slack_ns,0.018292
 bme,synth_cells,69207
 bme,timed_endpoints,47086
 bme,wire_length_um,476358
+bme_compact,bench_block_cycles,498
+bme_compact,bench_power_from_ns,1006
+bme_compact,bench_power_to_ns,10547
+bme_compact,cell_area_um2,11498.3
+bme_compact,core_area_um2,21556.8
+bme_compact,die_area_um2,22208.8
+bme_compact,excepted_endpoints,1184
+bme_compact,exceptions,16
+bme_compact,hold_slack_ns,0.00971
+bme_compact,max_delays_ns,10.833
+bme_compact,period_ns,0.833
+bme_compact,power_mw,141.065
+bme_compact,setup_slack_ns,0.023297
+bme_compact,synth_cells,69207
+bme_compact,timed_endpoints,47086
+bme_compact,wire_length_um,444462
+bme_compact_recovery,bench_block_cycles,498
+bme_compact_recovery,bench_power_from_ns,1006
+bme_compact_recovery,bench_power_to_ns,10547
+bme_compact_recovery,cell_area_um2,11498.3
+bme_compact_recovery,core_area_um2,21556.8
+bme_compact_recovery,die_area_um2,22208.8
+bme_compact_recovery,excepted_endpoints,1184
+bme_compact_recovery,exceptions,16
+bme_compact_recovery,hold_slack_ns,0.01009
+bme_compact_recovery,max_delays_ns,10.833
+bme_compact_recovery,period_ns,0.833
+bme_compact_recovery,power_mw,140.608
+bme_compact_recovery,setup_slack_ns,0.002036
+bme_compact_recovery,synth_cells,79483
+bme_compact_recovery,timed_endpoints,47086
+bme_compact_recovery,wire_length_um,444462
 bme_recovery,bench_block_cycles,498
 bme_recovery,bench_power_from_ns,1006
 bme_recovery,bench_power_to_ns,10547

@@ -396,3 +396,24 @@ extraction reads long wires up to 19 ps worse.
 
 None of these files is committed. Each is rebuilt from a checkout with the installed tools. For
 simulation at the chip level the RTL needs the cell and SRAM models in rtl/sim.
+
+Compact derivative
+------------------
+
+bme_compact is the same block in a die of 181.980 by 122.040 um (22,209 um2), with the same pins on the
+same edges and layers, the same M7 reservation counted from the die's west edge, and the same grid
+and feed pattern at the chip's 12.288 um M8 pitch (440 VDD and 430 VSS feed points). Its views come from
+``make views VARIANT=compact`` into build/bme_compact_recovery/views, and its SDC of each mode carries the
+SRAM hold check below.
+
+The derivative keeps its own hold margin at the SRAM inputs. The SRAMs' view is typical only, so every
+SRAM input is held to a hold check of 77 ps at every corner (50 ps of the view, grown by the kit's
+widest corner spread of 1.42, and 6 ps for chip-level flat timing), against 55 ps in 1.0. In the whole
+run of the recovered compact block the SRAM inputs keep +14.7 ps over that check at FF (est.), so the
+chip's flat timing does not need to look after them as it does for 1.0. The worst hold of the block is
++10.1 ps at FF on scan inputs, and setup keeps the recovery's 2 ps margin (+2.04 ps at SS).
+
+The derivative is not signed off. From a random power-up state its gate-level runs can see res_valid
+high for the first edge of the core reset and falling at the second (run record *Compact derivative
+sign-off*). At the chip this means that res_valid is not to be trusted until core_rst_n has been low
+for two core_clk edges after power-up, which holds for 1.0 as well.

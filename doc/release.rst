@@ -1,12 +1,64 @@
-BME release 1.0
-===============
+BME releases
+============
+
+Release 1.1
+-----------
+
+Release 1.1 adds the compact derivative bme_compact: the RTL and synthesis of 1.0 in a 3:2 die of
+181.98 by 122.04 um (22,209 um2, 89.8% of 1.0), built by the same flow with the variant setting compact
+(make VARIANT=compact), and handed off as the database of its leakage recovery ECO
+(bme_compact_recovery). The derivative is not signed off. Its whole runs with ``--record`` at commit
+58d7f82 passed every check but gatesim, which fails on one random-start draw at power-up, and that item
+stands in signoff/pending (run record *Compact derivative sign-off*). The 1.0 configurations still build
+the 1.0 databases byte for byte and passed their whole runs at commit bd6c66b.
+
+What changed for the derivative:
+
+- SRAM rows on the core's north and south edges with two 9.5 um gaps, inner channels of 6.48 um capped
+  at 50%, channel 4 kept at 10.8 um, a 36 um port-register bound, and a starting utilization of 71.2%
+  (plan, section *Compact derivative*, reviewed before its first layout, findings C1 to C10).
+- A hold check of 77 ps at every SRAM input in every mode (constraints/sram_hold.sdc), so the block
+  carries its own margin for the SRAMs' typical-only view and for chip-level flat timing. At FF the SRAM
+  inputs keep +14.7 ps over it (est.).
+- Sign-off configurations signoff/bme_compact.toml and signoff/bme_compact_recovery.toml with the compact
+  limits, and feed points at the chip's M8 pitch for the smaller die (440 VDD, 430 VSS).
+- The route stage calls the router again while violations remain, the placement picture by unit
+  (make placement_image), the congestion map (make congestion), prerequisites for every own check so
+  that make -jN signoff works from a clean checkout, and CI through detailed routing for both variants
+  (1,228 s).
+
+.. list-table:: Figures of the compact databases (whole runs at 58d7f82, est. where the SRAMs count)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - bme_compact
+     - bme_compact_recovery
+   * - Setup at SS / hold at FF
+     - +23.3 / +9.7 ps
+     - +2.04 / +10.1 ps
+   * - Drop, worst rail (est.)
+     - 1.31%
+     - 1.31%
+   * - RVT / LVT / SLVT, share of cells
+     - 58.8 / 27.8 / 13.4%
+     - 79.4 / 17.0 / 3.6%
+   * - Leakage at TT (est.)
+     - 2.295 mW
+     - 2.236 mW
+   * - Block rate
+     - 498 cycles
+     - 498 cycles
+
+Release 1.0
+-----------
 
 Release 1.0 hands off the bme block as the database of its leakage recovery ECO. The closed database
 and the recovered one both passed the whole sign-off run with ``--record`` and then ``signoff run
 --release``, and the project's own checks passed on a clean checkout (run record *Release sign-off*).
 
 Content
--------
+~~~~~~~
 
 - The RTL at full size (LANES = 8), frozen at commit 65be0a0 with one change after the freeze, the reset
   synchronizers' bypass built from kit cells (bme_reset_mux).
@@ -26,7 +78,7 @@ Content
   design, and the run records.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +104,7 @@ Figures
      - 498 cycles
 
 Estimates and caveats
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The kit has only a typical view of the SRAMs, so every path to or from an SRAM, the SRAMs' power and the
 drop are estimates. The closest hold paths of the block end at the window SRAMs' write data (+2.9 ps at
@@ -67,7 +119,7 @@ The SRAMs leak 2.19 of the 2.30 mW at TT. The recovery swaps 21,464 cells and ha
 but the block's falls by 2.3%.
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing stands in signoff/pending. These are known and left as they are:
 

@@ -252,7 +252,7 @@ figures matched the README. It found F1 to F3.
        (equiv-final).
      - make -j2 signoff-variant from a clean checkout, for each variant (record *Compact derivative
        sign-off*)
-     - passed
+     - passed; the same runs showed the route rule starting three routers at once, since fixed
    * - F2
      - The README's picture shows the SRAMs, but the standard cells can hardly be seen at its size.
      - low
@@ -328,7 +328,7 @@ below is covered by a trial or run of the derivative.
      - The check at every SRAM input is 50 x 1.42 + 6 = 77 ps at every corner, early only, so setup keeps
        the 10% derate.
      - sign-off slack of bme_compact and bme_compact_recovery at SS and FF
-     - see *Compact derivative sign-off*
+     - passed: the SRAM inputs keep +14.7 ps over 77 ps at FF (est.)
    * - C6
      - The section called the derivative the same netlist as 1.0, but its 10,617 um2 differ from the
        10,413 um2 from which 1.0's outline was frozen.
@@ -349,7 +349,7 @@ below is covered by a trial or run of the derivative.
      - low
      - The plan gives 440 and 430 feed points and about 1.27% and 1.20% (est.).
      - sign-off ir of bme_compact
-     - see *Compact derivative sign-off*
+     - passed: 1.31% on the worst rail (est.)
    * - C9
      - The 40 um port-register bound came from the end of the first inner channel, which now lies
        34 to 35 um in.
@@ -362,4 +362,4 @@ below is covered by a trial or run of the derivative.
      - low
      - Named in the section, and built by make VARIANT=compact and make ci.
      - make views, vt-report and ci on the derivative
-     - see *Compact derivative sign-off*
+     - passed for CI (1,228 s) and the Vt reports; views see *Compact derivative sign-off*

@@ -109,7 +109,9 @@ Own checks
 On the compact block: the floorplan check (18 items, the derivative's outline, utilization and 36 um
 port bound), equivalence of the routed netlist with the RTL, the four-state reset check on the RTL and
 the netlist, the scan shift through all 16 chains, the Vt mix of the placed and the recovered block and
-the clock report passed. ``make -k`` stopped the hand-off views after the abstract and skipped the
+the clock report passed. The floorplan check's new outline item was seen to fail on a wrong input: run
+with the compact settings on the placed DEF of 1.0 it gives ``FAIL outline/frozen: core 189.864 x
+126.630 um, die 24730.8 um2``, with the utilization and slot items. ``make -k`` stopped the hand-off views after the abstract and skipped the
 closed block's Vt report once the two sign-off steps had failed, so ``make views vt-report
 VARIANT=compact`` ran them afterwards in the same checkout.
 

@@ -362,4 +362,4 @@ below is covered by a trial or run of the derivative.
      - low
      - Named in the section, and built by make VARIANT=compact and make ci.
      - make views, vt-report and ci on the derivative
-     - passed for CI (1,228 s) and the Vt reports; views see *Compact derivative sign-off*
+     - passed: CI (1,228 s), the Vt reports, the views and the abstract's M7 check

@@ -113,7 +113,31 @@ the clock report passed. The floorplan check's new outline item was seen to fail
 with the compact settings on the placed DEF of 1.0 it gives ``FAIL outline/frozen: core 189.864 x
 126.630 um, die 24730.8 um2``, with the utilization and slot items. ``make -k`` stopped the hand-off views after the abstract and skipped the
 closed block's Vt report once the two sign-off steps had failed, so ``make views vt-report
-VARIANT=compact`` ran them afterwards in the same checkout.
+VARIANT=compact`` ran them afterwards in the same checkout, at commit 194452d. Its newer checkout dates
+made it extract the closed block and run the recovery again, which gave the same recovered DEF byte for
+byte. The views (routed database, DEF, GDS, LEF, Liberty and SPEF at SS, FF and TT, netlist, SDC of both
+modes with the SRAM hold check, scan chain order) were written, and the abstract's M7 check passed.
+
+.. list-table:: Vt mix of the compact databases (make vt-report)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Flavour
+     - bme_compact, cells / area
+     - bme_compact_recovery, cells / area
+     - Cells moved
+   * - RVT
+     - 58.75% / 65.5%
+     - 79.42% / 79.4%
+     - +16,427
+   * - LVT
+     - 27.81% / 25.3%
+     - 17.00% / 17.3%
+     - -8,590
+   * - SLVT
+     - 13.44% / 9.2%
+     - 3.58% / 3.3%
+     - -7,837
 
 The failing check
 -----------------

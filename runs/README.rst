@@ -311,6 +311,39 @@ records explain each run.
      - 0
      -
      - 16,350
+   * - `signoff_compact`_ record, bme_compact
+     - 2026-12-22
+     - 58d7f82
+     - whole sign-off (gatesim fails)
+     - +23.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 79,483
+     - 16,350
+   * - `signoff_compact`_ record, bme_compact_recovery
+     - 2026-12-22
+     - 58d7f82
+     - whole sign-off (gatesim fails)
+     - +2.04
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 79,483
+     - 16,350
+   * - `signoff_compact`_ release, both compact databases
+     - 2026-12-22
+     - 194452d
+     - whole sign-off (gatesim fails)
+     - +23.3 / +2.04
+     - 0
+     - +9.7 / +10.1
+     - 0
+     - 0
+     - 79,483
+     - 16,350
 
 .. _place_first: place_first.rst
 .. _cts_sram_clocks: cts_sram_clocks.rst
@@ -325,3 +358,4 @@ records explain each run.
 .. _recovery_first: recovery_first.rst
 .. _signoff_release: signoff_release.rst
 .. _compact_floorplan: compact_floorplan.rst
+.. _signoff_compact: signoff_compact.rst

@@ -35,6 +35,30 @@ Runs
      -
      - SIGNOFF FAIL bme_compact_recovery: 27 passed; failed: gatesim
 
+After the record had landed (commit 194452d, with the pending rows), both compact databases had a
+``--release`` run in the same checkout. The closed block's GDS was streamed again first, since the
+parallel route had left it older than its DEF, and its content is that of the same DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Configuration
+     - Commit
+     - Time
+     - Verdict
+   * - bme_compact, release
+     - 194452d
+     - 30 min
+     - SIGNOFF FAIL bme_compact: 27 passed, record 18 of 18; failed: gatesim (listed, open)
+   * - bme_compact_recovery, release
+     - 194452d
+     - 33 min
+     - SIGNOFF FAIL bme_compact_recovery: 28 passed, record 18 of 18, frozen 20 of 20; failed: gatesim
+       (listed, open)
+
+A release accepts no open item, so the listed gatesim case fails both release runs.
+
 The lock check has nothing to compare with outside the project's working folder, and the record check
 only writes the figures in a recording run, so both stand as not applicable in these runs. The routed
 DEF of the base variant is byte for byte that of the 1.0 release build, and its figures in

@@ -9,7 +9,8 @@ Release 1.1 adds the compact derivative bme_compact: the RTL and synthesis of 1.
 (make VARIANT=compact), and handed off as the database of its leakage recovery ECO
 (bme_compact_recovery). The derivative is not signed off. Its whole runs with ``--record`` at commit
 58d7f82 passed every check but gatesim, which fails on one random-start draw at power-up, and that item
-stands in signoff/pending (run record *Compact derivative sign-off*). The 1.0 configurations still build
+stands in signoff/pending (run record *Compact derivative sign-off*). The ``--release`` runs at commit
+194452d repeated the record (18 of 18 figures on each database) and failed only on that listed case. The 1.0 configurations still build
 the 1.0 databases byte for byte and passed their whole runs at commit bd6c66b.
 
 What changed for the derivative:

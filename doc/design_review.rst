@@ -252,7 +252,8 @@ figures matched the README. It found F1 to F3.
        (equiv-final).
      - make -j2 signoff-variant from a clean checkout, for each variant (record *Compact derivative
        sign-off*)
-     - passed; the same runs showed the route rule starting three routers at once, since fixed
+     - passed; the same runs showed the route rule starting three routers at once, since fixed, and
+       make -j2 signoff at 113942e then ran both variants from a clean checkout to exit 0
    * - F2
      - The README's picture shows the SRAMs, but the standard cells can hardly be seen at its size.
      - low

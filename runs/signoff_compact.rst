@@ -64,6 +64,19 @@ only writes the figures in a recording run, so both stand as not applicable in t
 DEF of the base variant is byte for byte that of the 1.0 release build, and its figures in
 runs/signoff.csv did not change.
 
+The last build is ``make -j2 signoff SIGNOFF_JOBS=4`` from a clean checkout of commit 113942e, after the
+sign-off configurations had moved their shared part into signoff/bme_common.toml. It rebuilt both
+variants from the RTL, ran all four whole runs, the own checks, the Vt reports and the views of both
+recovered databases, and ended with exit 0 after 98 minutes::
+
+    SIGNOFF PASS bme: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bme_recovery: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN bme_compact (not signed off): 27 passed; open: gatesim; not applicable: lock, frozen, ...
+    SIGNOFF OPEN bme_compact_recovery (not signed off): 28 passed; open: gatesim; not applicable: ...
+
+The record check passed on all four against runs/signoff.csv. The commits after 113942e change only
+documents and records.
+
 Figures
 -------
 

@@ -870,7 +870,9 @@ module bme_tb;
     res_ready = senders_on ? result_ready_next() : 1'b0;
     if (hold_results || first_result_held())
       res_ready = 0;
-    result_waiting = core_low_edges <= 1 && res_valid_seen === 1'b1 && res_ready !== 1'b1;
+    // A result counts as waiting only once the first core reset has reached the ports: before that,
+    // res_valid is a flop's power-up value, and that reset may act from its first edge.
+    result_waiting = senders_on && core_low_edges <= 1 && res_valid_seen === 1'b1 && res_ready !== 1'b1;
     result_held = res_data_seen;
 
     if (pause_stream >= 0 && core_releases == pause_release && cycle > pause_limit)

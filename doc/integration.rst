@@ -179,6 +179,14 @@ reset, and a reset must be held for at least four apb_clk cycles. At power-up bo
 asserted. All other flops take a synchronous reset from the synchronizer's output, and the same output
 holds the ports low.
 
+The chip's reset sequence at power-up: hold core_rst_n and apb_rst_n low from power-up with both clocks
+running, for at least four apb_clk cycles, and keep the senders' valid signals, res_ready and the APB
+master idle until then. Until a domain's first reset has acted, its outputs come from the flops'
+power-up state, and that first reset may act on the first rising edge, earlier than the second or third
+edge that later resets take. A power-up value of res_valid or of a ready is therefore no transfer, and a
+receiver must not treat it as a result that waits. The handshake rules hold from the first reset on
+(*BME interface*, section Resets).
+
 In scan_mode each synchronizer is bypassed and the reset comes straight from its pin. The bypass
 multiplexer (bme_reset_mux) is an inverter and an AO22 cell of the kit (x2, SLVT), and another inverter
 turns the pin into an active-high reset. They are instantiated as kit cells so that synthesis keeps them as

@@ -447,6 +447,14 @@ enters reset are lost.
 When both resets are asserted together the block starts from its reset state, with the registers at
 their reset values and STATUS at 0. At power-up both resets must be asserted.
 
+Power-up rule. Until the first reset of a domain has acted, that domain's outputs (ref_ready, cur_ready,
+seed_ready, res_valid and the result fields for core_rst_n; apb_pready, apb_prdata and apb_pslverr for
+apb_rst_n) come from the flops' power-up state and carry no meaning. The first reset after power-up may
+take effect on the first rising edge after power-up, since the synchronizer itself starts from an
+unknown state. The handshake rules above, the second or third edge included, hold from the first reset
+that has acted on. A sender therefore offers nothing, and a receiver takes nothing, before the first
+reset of the domain has been held for four edges of its clock.
+
 Scan
 ----
 

@@ -364,3 +364,32 @@ below is covered by a trial or run of the derivative.
      - Named in the section, and built by make VARIANT=compact and make ci.
      - make views, vt-report and ci on the derivative
      - passed: CI (1,228 s), the Vt reports, the views and the abstract's M7 check
+
+Findings of the compact derivative's sign-off
+---------------------------------------------
+
+The whole runs of the compact databases found P1 (run record *Bench power-up fix and release 1.2*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 26 17 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - From random-start draw seed3 the gate-level runs of both compact netlists failed at cycle 2 of
+       the power-up reset: res_valid came up high and fell at the second edge, and the bench took that
+       power-up value for a waiting result. No synchronous design meets that rule from every start,
+       since a random state may equal the one that a reset of one or two edges leaves in the
+       synchronizer.
+     - medium
+     - The bench counts a result as waiting only once the first core reset has reached the ports, and
+       *BME interface*, section Resets, states the power-up rule. Two RTL faults (res_valid gated with
+       the raw reset input, a single-stage synchronizer) show that the mended check still fails a
+       result dropped early in a mid-run reset.
+     - sign-off gatesim of all four databases, and the faults check (run core_reset,seed=3)
+     - passed: gatesim 24 of 24 and faults 2 of 2 in the release runs of all four databases at 80c1329

@@ -344,6 +344,17 @@ records explain each run.
      - 0
      - 79,483
      - 16,350
+   * - `bench_powerup`_ release, all four databases
+     - 2026-12-23
+     - 80c1329
+     - whole sign-off, SIGNOFF PASS on all four
+     - +18.3 / +2.05 / +23.3 / +2.04
+     - 0
+     - +2.9 / +2.9 / +9.7 / +10.1
+     - 0
+     - 0
+     - 79,208 / 79,483
+     - 16,191 / 16,350
 
 .. _place_first: place_first.rst
 .. _cts_sram_clocks: cts_sram_clocks.rst
@@ -359,3 +370,4 @@ records explain each run.
 .. _signoff_release: signoff_release.rst
 .. _compact_floorplan: compact_floorplan.rst
 .. _signoff_compact: signoff_compact.rst
+.. _bench_powerup: bench_powerup.rst

@@ -421,7 +421,8 @@ run of the recovered compact block the SRAM inputs keep +14.7 ps over that check
 chip's flat timing does not need to look after them as it does for 1.0. The worst hold of the block is
 +10.1 ps at FF on scan inputs, and setup keeps the recovery's 2 ps margin (+2.04 ps at SS).
 
-The derivative is not signed off. From a random power-up state its gate-level runs can see res_valid
-high for the first edge of the core reset and falling at the second (run record *Compact derivative
-sign-off*). At the chip this means that res_valid is not to be trusted until core_rst_n has been low
-for two core_clk edges after power-up, which holds for 1.0 as well.
+The derivative is signed off in release 1.2: ``signoff run --release`` gave SIGNOFF PASS on bme_compact
+and bme_compact_recovery at commit 80c1329 (run record *Bench power-up fix and release 1.2*), and the
+chip should take this outline. The gate-level failure of 1.1 at power-up came from the testbench, which
+judged res_valid before the first reset had acted; the power-up rule under Resets above says what the
+chip may rely on, and holds for 1.0 as well.

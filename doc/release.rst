@@ -1,6 +1,87 @@
 BME releases
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 signs off the compact derivative and hands it off as bme_compact_recovery, the database of
+its leakage recovery ECO in the 181.98 by 122.04 um die (22,209 um2). The chip should take this outline.
+The RTL, synthesis, layouts and figures are those of 1.1; what changed is the testbench's judgment at
+power-up. ``signoff run --release`` gave SIGNOFF PASS on all four databases at commit 80c1329, in the
+project's working folder with the lock check judged (run record *Bench power-up fix and release 1.2*).
+
+What changed:
+
+- The testbench counts a result as waiting only once the first core reset has reached the ports. Before
+  that, res_valid is a flop's power-up value and the first reset may act on the first edge, so the rule
+  that a waiting result lasts until the second rising edge of a reset cannot hold from every start. In
+  1.1 this failed gatesim on both compact databases from random-start draw seed3 at cycle 2. The
+  judgment is unchanged for every cycle after the first reset has acted, and the other judgments of
+  outputs were read and already wait for that reset.
+- *BME interface*, section Resets, states the power-up rule, and the integration notes give the chip's
+  power-up reset sequence.
+- Two deliberate RTL faults in tests/faults, run by the faults check of all four configurations: res_valid
+  gated with the raw core_rst_n input, and a single-stage reset synchronizer. The bench's mid-run reset
+  run (core_reset,seed=3) fails on each and passes without them.
+- signoff/pending is empty.
+
+.. list-table:: Targets of 1.2 (release runs at 80c1329, runs/bench_powerup.rst; est. where the SRAMs count)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Target (limit)
+     - bme
+     - bme_recovery
+     - bme_compact
+     - bme_compact_recovery
+   * - Sign-off (SIGNOFF PASS)
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - Die (24,731 / 22,250 um2)
+     - 24,731 um2
+     - 24,731 um2
+     - 22,209 um2
+     - 22,209 um2
+   * - Block rate (at most 510 cycles)
+     - 498
+     - 498
+     - 498
+     - 498
+   * - Setup at SS / hold, worst (no negative slack)
+     - +18.3 / +2.9 ps
+     - +2.05 / +2.9 ps
+     - +23.3 / +9.7 ps
+     - +2.04 / +10.1 ps
+   * - Drop, worst rail (block's share 1.5%)
+     - 1.12%
+     - 1.12%
+     - 1.31%
+     - 1.31%
+   * - RVT / SLVT of cells (RVT at least 35% after recovery, SLVT at most 28%)
+     - 59.0 / 13.2%
+     - 77.5 / 4.4%
+     - 58.8 / 13.4%
+     - 79.4 / 3.6%
+   * - Leakage at TT (as low as timing allows)
+     - 2.30 mW
+     - 2.24 mW
+     - 2.30 mW
+     - 2.24 mW
+
+Each figure equals that of the earlier runs of the same database (1.0 release runs at f30b1b4, compact
+runs at 58d7f82 and 194452d), and the record check passed 18 of 18 on each.
+
+Weaknesses known in 1.2:
+
+- The bench judges no output of a domain before its first reset has acted, as the interface now allows.
+  A design whose outputs misbehave only before that reset would pass.
+- The bench stops at its first failure. The single-stage synchronizer fault is caught by the
+  waiting-result rule; whether the idle-port rule alone would catch it was not seen.
+- The estimates, surviving mutants and open items listed under 1.0 below still stand, and the
+  RTL's assertions are still not held off before the first reset.
+
 Release 1.1
 -----------
 

@@ -5,8 +5,9 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 export DESIGN_TOP := bme
 
-# Variant: base builds release 1.0, compact the derivative in the smaller outline (flow/variant_compact.tcl).
-# Each has its own build folders and sign-off configurations, named after it.
+# Variant: base builds release 1.0, compact the derivative in the smaller outline (flow/variant_compact.tcl),
+# and fast the 1.3 GHz grade in the compact outline (flow/variant_fast.tcl). Each has its own build folders
+# and sign-off configurations, named after it.
 VARIANT ?= base
 export FLOW_VARIANT := $(VARIANT)
 ifeq ($(VARIANT),base)
@@ -15,6 +16,15 @@ VARIANT_FILES :=
 else
 DESIGN_NAME := bme_$(VARIANT)
 VARIANT_FILES := flow/variant_$(VARIANT).tcl constraints/sram_hold.sdc
+endif
+# The grade's core period reaches synthesis, layout and the views through the environment, and the bench
+# through a copy of design.json in each build folder.
+ifeq ($(VARIANT),fast)
+VARIANT_FILES += flow/variant_compact.tcl
+export CORE_PERIOD_PS := 769
+DESIGN_JSON = $(1)/design.json
+else
+DESIGN_JSON =
 endif
 export BUILD_DIR := build/$(DESIGN_NAME)
 export NETLIST := $(BUILD_DIR)/synth/bme.v
@@ -110,9 +120,16 @@ power_sources: $(POWER_SOURCES)
 $(POWER_SOURCES): $(BUILD_DIR)/final.def scripts/power_sources.tcl flow/settings.tcl
 	LAYOUT_DEF=$< SOURCES_FILE=$@ openroad -no_init -exit scripts/power_sources.tcl
 
+# design.json with the grade's core period, which the bench takes as its clock
+build/%/design.json: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); clock = design["clocks"][0]; \
+		clock["period_ns"] = clock["target_ns"] = $(CORE_PERIOD_PS) / 1000; \
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+
 # Sign-off of the routed block: timing and electrical checks between layouts, and the whole run
 SIGNOFF_OUT ?= build/signoff
-signoff_slack: $(BUILD_DIR)/final.def $(POWER_SOURCES)
+signoff_slack: $(BUILD_DIR)/final.def $(POWER_SOURCES) $(call DESIGN_JSON,$(BUILD_DIR))
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --only slack,electrical,clocks -j 8 \
 		--out $(SIGNOFF_OUT)/$(DESIGN_NAME)_slack
 
@@ -123,15 +140,16 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff-closed signoff-recovery
 signoff:
-	$(MAKE) -k signoff-variant VARIANT=base; status=$$?; $(MAKE) -k signoff-variant VARIANT=compact && exit $$status
+	$(MAKE) -k signoff-variant VARIANT=base; base=$$?; $(MAKE) -k signoff-variant VARIANT=compact; compact=$$?; \
+		$(MAKE) -k signoff-variant VARIANT=fast && test $$base -eq 0 && test $$compact -eq 0
 
 signoff-variant: signoff-closed signoff-recovery check_floorplan equiv-final own-checks vt-report views
 
-signoff-closed: $(BUILD_DIR)/final.gds $(POWER_SOURCES)
+signoff-closed: $(BUILD_DIR)/final.gds $(POWER_SOURCES) $(call DESIGN_JSON,$(BUILD_DIR))
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME) \
 		$(SIGNOFF_FLAGS)
 
-signoff-recovery: $(RECOVERY_DIR)/final.gds $(POWER_SOURCES)
+signoff-recovery: $(RECOVERY_DIR)/final.gds $(POWER_SOURCES) $(call DESIGN_JSON,$(RECOVERY_DIR))
 	signoff run $(SIGNOFF_RECOVERY_CONFIG) -D build=$(RECOVERY_DIR) -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/$(DESIGN_NAME)_recovery $(SIGNOFF_FLAGS)
 
@@ -139,7 +157,7 @@ signoff-recovery: $(RECOVERY_DIR)/final.gds $(POWER_SOURCES)
 lint:
 	verilator --lint-only -Wall --top-module bme $(RTL) rtl/sim/*.v
 
-early: $(BUILD_DIR)/placed.def
+early: $(BUILD_DIR)/placed.def $(call DESIGN_JSON,$(BUILD_DIR))
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def
 
 check_floorplan: $(BUILD_DIR)/placed.def $(BUILD_DIR)/scan_chains.txt scripts/check_floorplan.tcl $(FLOW_COMMON)
@@ -155,6 +173,7 @@ ci: lint
 	$(MAKE) ci-flow VARIANT=base
 	$(MAKE) views VARIANT=base VIEW_FROM=build/bme
 	$(MAKE) ci-flow VARIANT=compact
+	$(MAKE) ci-flow VARIANT=fast
 
 ci-flow:
 	$(MAKE) route
@@ -348,7 +367,7 @@ $(RECOVERY_DIR)/start.def: $(RECOVERY_FROM)/final.def
 	cp $< $@
 
 # Sign-off writes the same parasitics for every corner of the kit, one file each.
-$(RECOVERY_DIR)/closed/parasitics/SS.spef: $(RECOVERY_FROM)/final.def $(POWER_SOURCES)
+$(RECOVERY_DIR)/closed/parasitics/SS.spef: $(RECOVERY_FROM)/final.def $(POWER_SOURCES) $(call DESIGN_JSON,$(RECOVERY_FROM))
 	@mkdir -p $(RECOVERY_LOGS)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(RECOVERY_FROM) --only parasitics -j 4 --out $(RECOVERY_DIR)/closed \
 		> $(RECOVERY_LOGS)/closed_parasitics.log 2>&1 || { tail -20 $(RECOVERY_LOGS)/closed_parasitics.log; exit 1; }

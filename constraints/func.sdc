@@ -1,7 +1,8 @@
 # bme functional mode (times in ps, loads in fF)
 
 # Clocks
-set core_period 833
+# The core period comes from the configuration: 833 ps for 1.2 GHz, 769 ps for the 1.3 GHz grade.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 833}]
 set apb_period 10000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
@@ -37,6 +38,7 @@ set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # Port budgets, counted from the mean clock arrival at the registers
+# Each core port has its share of the period, rounded to the picosecond.
 source /opt/signoff/sdc.tcl
 
 proc port_budget {clock budget inputs outputs} {
@@ -52,16 +54,16 @@ proc port_budget {clock budget inputs outputs} {
 }
 
 # Reference port, west
-port_budget core_clk 375 {ref_valid ref_data* ref_row_start ref_row_id*} {ref_ready}
+port_budget core_clk [expr {round(0.45 * $core_period)}] {ref_valid ref_data* ref_row_start ref_row_id*} {ref_ready}
 
 # Current-block port, west
-port_budget core_clk 333 {cur_valid cur_data* cur_row_start cur_row_id*} {cur_ready}
+port_budget core_clk [expr {round(0.40 * $core_period)}] {cur_valid cur_data* cur_row_start cur_row_id*} {cur_ready}
 
 # Seed port, north
-port_budget core_clk 417 {seed_valid seed_data*} {seed_ready}
+port_budget core_clk [expr {round(0.50 * $core_period)}] {seed_valid seed_data*} {seed_ready}
 
 # Result port, east
-port_budget core_clk 375 {res_ready} {res_valid res_data* res_row_start res_row_id*}
+port_budget core_clk [expr {round(0.45 * $core_period)}] {res_ready} {res_valid res_data* res_row_start res_row_id*}
 
 # APB, south
 port_budget apb_clk [expr {0.4 * $apb_period}] {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} \

@@ -99,3 +99,20 @@ proc sram_column {column} {
         return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
     }
 }
+
+# Registers that start a path with negative setup slack take the faster flavour, same footprint and pins
+proc swap_launching_registers {flavour} {
+    set db [ord::get_db]
+    set swapped {}
+    foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max 0 -sort_by_slack] {
+        set start [get_property $path_end startpoint]
+        if {[$start is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$start instance]]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(SDFH.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+        dict set swapped $inst [$db findMaster $stem$flavour]
+    }
+    dict for {inst master} $swapped { $inst swapMaster $master }
+    puts "launching registers of failing paths: [dict size $swapped] swapped to $flavour"
+}

@@ -133,6 +133,11 @@ foreach corner $repair_corners {
 close $report
 if {[llength $misses]} { error "SRAM clocks off the register mean by more than $sram_clock_window ps: $misses" }
 
+# Launching registers
+# Where the grade sets a flavour, the registers that start failing paths take it before the repair, since
+# their clock to output is a fixed part of every such path (plan, section 1.3 GHz grade).
+if {$launch_register_flavour ne ""} { swap_launching_registers $launch_register_flavour }
+
 # Repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -124,6 +124,8 @@ set clock_max_skew 20
 set clock_max_slew 50
 set setup_margin 0
 set hold_margin 10
+# Flavour for the registers that start failing paths after the tree, or empty to leave them
+set launch_register_flavour ""
 
 # Global route
 # Share of each layer's tracks held back from the global router, M6 last since it overrides the range. At a

@@ -393,3 +393,69 @@ The whole runs of the compact databases found P1 (run record *Bench power-up fix
        result dropped early in a mid-run reset.
      - sign-off gatesim of all four databases, and the faults check (run core_reset,seed=3)
      - passed: gatesim 24 of 24 and faults 2 of 2 in the release runs of all four databases at 80c1329
+
+Review of the 1.3 GHz grade's plan
+----------------------------------
+
+Before the grade's first layout, the plan's section *1.3 GHz grade* was reviewed by a reviewer who had
+no part in it and got only the requirements, the grade's limits and the plan. The section was then
+amended, and each finding below is covered by a run of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 26 17 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - With 5% early and late derates, the common path can give back at most 10% of its latency, so
+       25 to 35 ps is at most 19 ps for a 193 ps common path, and the skew that counts would be 15 to
+       28 ps with 599 to 612 ps left for logic.
+     - medium
+     - None to the figures: sign-off's path report of the worst path gives back 29.8 ps, because the
+       shared path arrives at 191.0 ps late and 161.2 ps early, the slews differing too. The plan now
+       shows that derivation.
+     - sign-off slack of the baseline (setup.rpt of func at SS) and scripts/timing_groups.tcl
+     - shown: 11.8 ps count on the worst path
+   * - G2
+     - The offset stage (s7 to offset_s8) and the b u stage (offset_s8 to b_u_s9) both miss by 37 to
+       41 ps, so the RTL fallback of moving logic between stages cannot mend them.
+     - medium
+     - The plan gives every fit stage's baseline slack (cycles 4 to 9 all miss by 28 to 41 ps) and
+       names only logic reductions as fallbacks, not yet worked out.
+     - closure of the grade by physical means
+     - open
+   * - G3
+     - The port table left out the derate on the port register's own clock (11 to 14 ps) and used an
+       SLVT setup time, where the recovery makes port registers RVT (30 ps), so it overstated what is
+       left by up to 28 ps.
+     - low
+     - Table restated: 327, 365 and 288 ps for the inputs, 250, 288 and 211 ps for the outputs.
+     - sign-off slack and port skew of both grade databases
+     - open
+   * - G4
+     - The read path used 218 x 1.1 ps, where the hold margin assumes the macro scales 1.42 times at SS:
+       218 x 1.42 x 1.05 = 325 ps would leave 394 ps, not 479.
+     - low
+     - The plan gives the baseline's worst read path (+288 ps), which covers the 85 ps difference.
+     - sign-off slack of both grade databases
+     - open
+   * - G5
+     - The hold cost of an SLVT launching register was given at FF (13 ps), but at SS it is 37 ps, so a
+       +15 ps hold path at SS would fail by 22 ps.
+     - low
+     - Stated, and the repair pads hold at both corners.
+     - sign-off hold at SS and FF, both modes, both grade databases
+     - open
+   * - G6
+     - The LVT and SLVT figures mixed derated and plain clock-to-output values, the SLVT setup was the
+       falling arc only, the RVT to SLVT gain on the rising edge is 40 ps (just short of the 41 ps
+       miss), and the leakage was called a share of the cell power.
+     - low
+     - Figures corrected in the plan.
+     - the plan's cycle budget
+     - fixed

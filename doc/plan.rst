@@ -1140,6 +1140,161 @@ database with the abstract's M7 check at the new width, and a CI run of its flow
 routing with its checks.
 
 
+1.3 GHz grade
+-------------
+
+The grade bme_fast is the compact derivative clocked at 1.3 GHz: core_clk at 769 ps at SS, 0.63 V,
+100 C, with the same 25 ps of setup and 8 ps of hold uncertainty, 5% OCV, apb_clk at 100 MHz and scan
+shift at 100 MHz. It keeps the compact outline (die at most 22,250 um2) with its pins, layers, M7
+reservation and feed points, the product Vt mix on both databases, the block rate of at most 510 cycles
+and the pass turnaround of at most 20 cycles. Every other target of the specification holds as for the
+compact derivative. At 498 cycles a block takes 383 ns, and 4K at 60 pictures a second needs 1,944,000
+blocks a second, so the grade runs at 1.34 times real time against 1.24 for 1.2 GHz.
+
+The flow builds it from the same scripts with the variant setting fast (make VARIANT=fast), which takes
+the compact floorplan (flow/variant_fast.tcl sources flow/variant_compact.tcl) and gives the constraints
+the core period through CORE_PERIOD_PS. The port budgets, the scan ports' budget in functional mode and
+the bounds on the reset pins and the crossings follow the period. Synthesis reads the same constraints,
+so the grade has its own netlist from the same RTL. Its sign-off configurations are
+signoff/bme_fast.toml and signoff/bme_fast_recovery.toml, and make gives each a copy of design.json with
+the grade's period, which the testbench takes as its clock.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The table follows the worst setup path of the baseline (below) at SS with the late derate on clock and
+data. Figures from Liberty are at 10 ps input slew and 2.9 fF load, times 1.05.
+
+=======================================================  ==========  ==========
+Item                                                     ps          Left
+=======================================================  ==========  ==========
+Period                                                   769         769
+Setup uncertainty                                        25          744
+Clock skew that counts, after the common path's          12          732
+pessimism is given back (worst paths: 7 to 12)
+Launching register clock to QN, SDFHx1 RVT (in the       104         628
+path: 2.7 fF, 28 ps clock slew)
+Capturing register setup (SDFHx1 SLVT in the path,       13          615
+falling data; 18 ps for rising data)
+=======================================================  ==========  ==========
+
+That leaves 615 ps for logic and wire behind an RVT register, and 642 or 657 ps behind an LVT or SLVT
+one (clock to QN 77 and 62 ps at the same load and slew, with the derate). The baseline's worst path
+spends 655 ps there. At 1.2 GHz the same column left 679 ps.
+
+The skew row comes from sign-off's own path reports. On the worst path the launching register's clock
+arrives at 263.6 ps (late) and the capturing one's at 222.1 ps (early). The two share the path from the
+clock pin through the fit unit's clock gate to the gate's first buffer, which arrives at 191.0 ps late
+and 161.2 ps early, so sign-off gives back 29.8 ps and 11.8 ps count. The early and late arrivals of the
+shared path differ by more than the 10% of the derates because their slews differ as well.
+
+The SRAMs' read data follows rclk by 218 ps in their typical view, 240 ps with the 10% derate, so a read
+path has 744 - 240 - 12 - 13 = 479 ps for the parity select and the wire to the row register (568 ps at
+1.2 GHz). This is an estimate, since the view is typical only. The baseline's worst read path has
++288 ps, so it would still pass if the macro slowed down by the 1.42 that the hold margin assumes
+(218 x 1.42 x 1.05 = 325 ps, 85 ps more).
+
+Ports keep their share of the period, counted from the mean clock arrival at the registers:
+
+=============  =========  ========  ================================================================
+Port           Share      Budget    Left inside the block
+=============  =========  ========  ================================================================
+ref_* in       45%        346 ps    769 - 346 - 25 - 30 - 30 - 11 = 327 ps to the input register
+cur_* in       40%        308 ps    365 ps
+seed_* in      50%        385 ps    288 ps
+res_ready in   45%        346 ps    327 ps
+ref_ready,     45%        346 ps    769 - 346 - 25 - 104 - 30 - 14 = 250 ps from the register to the
+res_* out                           pin
+cur_ready out  40%        308 ps    288 ps
+seed_ready     50%        385 ps    211 ps
+out
+scan_* (func)  40%        308 ps    as cur_*; one flop or one pin away
+apb_p*         40%        4,000 ps  apb_clk is unchanged
+=============  =========  ========  ================================================================
+
+The first 30 ps is an RVT register's setup (rising data), since the recovery takes port registers
+with slack to RVT. The second is the most by which a port register's clock may lie off the mean
+arrival (sign-off's port skew limit on ASAP7). The last term is the derate on the register's own clock
+path, 5% of its insertion, which shares nothing with the mean. In the baseline no port path comes within
+30 ps of its limit.
+
+The crossings between core_clk and apb_clk and the reset pins are bounded to one core_clk period, 769
+ps, without clock latency. The holding registers and synchronizers have one gate or none between
+them.
+
+Baseline
+~~~~~~~~
+
+The released compact closed database (routed DEF of commit 80c1329, unchanged) was timed with the
+grade's constraints, by ``signoff run signoff/bme_fast.toml -D build=build/bme_compact --only
+slack,clocks,electrical`` and scripts/timing_groups.tcl on that run's extraction. Setup at SS misses
+by 40.7 ps at 844 of 23,357 endpoints, 11.7 ns in all. Hold, the clocks and the electrical checks pass,
+and hold at FF keeps 9.7 ps, into the window SRAMs' write data.
+
+==========================  =========  ========  ==========  ===========
+Group (setup, SS)           Within 30  Failing   Worst ps    TNS ps
+==========================  =========  ========  ==========  ===========
+Fit divider and products    882        473       -40.7       -6,328
+Lane products and sums      517        250       -37.2       -3,845
+Lane sums into the fit      203        85        -28.3       -957
+Control and compare         213        23        -26.3       -269
+Seeder                      15         13        -37.5       -305
+SRAM reads, ports, APB      0          0         over +30    0
+==========================  =========  ========  ==========  ===========
+
+The ten worst endpoints lie in the fit units' offset and b u stages (low_sp_s7 and high_sp_s7 to
+offset_s8, offset_s8 to b_u_s9), the divider (rem_s3 to rem_s4), the lanes' p squared sum (pp to pp_sum)
+and the seeder's projection product. Their launching registers get their clock 34 to 44 ps after the
+capturing ones (late against early arrival), of which sign-off gives back 25 to 35 ps of common path,
+root to the unit's clock gate and its first buffer. The skew that counts is 7 to 12 ps. The 1.0 figure
+of 37 to 48 ps under Critical paths is the raw difference. The failing paths start at 210 registers,
+136 RVT, 57 LVT and 17 SLVT.
+
+Means, cheapest first
+~~~~~~~~~~~~~~~~~~~~~
+
+The estimates are for the worst paths, against the 41 ps of the baseline.
+
+#. Clock tree. The skew that counts is 7 to 12 ps, most of it the derate on the three buffers below each
+   gate (about 100 ps of the 260 ps insertion), so a shallower tree under the gates or useful skew on a
+   few leaf nets can gain about 5 ps. Not tried first.
+#. Vt of the closed database. Launching registers of failing paths go to SLVT after the tree, before
+   timing repair: 40 to 43 ps on an RVT register (rising and falling output), 15 ps on an LVT one, for
+   about 200 cells (0.3% of the cells). That alone leaves the worst path at about 0 ps. The repair then swaps logic toward the 28% SLVT ceiling, from the compact database's 13.4%
+   (an LVT gate is 1.23 times slower than SLVT at SS). We plan for 20 to 24% SLVT on the closed
+   database, 20 to 40 ps in all.
+#. Synthesis at the grade's period. It estimates the netlist 74 ps short at 769 ps, where the compact
+   netlist was 11 ps short at 833 ps, so both reach about 843 ps by its estimate and no gain is
+   expected. It is kept because synthesis reads the same constraints as the layout.
+#. Placement of the fit units and the lane sums. The worst paths drive 0.4 to 2 fF per stage, and their
+   wires are a small share of the delay: under 5 ps.
+#. Sizing and buffering at 769 ps. The repair that left +23 ps at 833 ps aims at the new period; 10 to
+   20 ps.
+#. RTL inside the pass loop's 20 cycles, only if the above fall short. The loop has no spare cycle, and
+   in the baseline every fit stage from cycle 4 to cycle 9 of the fit (rem_s4, rem_s5, gain_s6,
+   high_spc_s7, offset_s8, b_u_s9) misses by 28 to 41 ps, so moving logic between stages gains nothing.
+   Only a stage with less logic helps: a carry-save form of the divider step (rem_s3 to rem_s4), and
+   for the offset stage the rounding of b taken from a carry-save sum. These are candidates that have
+   not been worked out.
+
+Other budgets
+~~~~~~~~~~~~~
+
+* Hold. The 77 ps check at the SRAM inputs, 8 ps of uncertainty and the repair's 10 ps margin stay at
+  SS and FF in both modes. An SLVT launching register is 13 ps faster to QN at FF than an RVT one, and
+  37 ps faster at SS (Liberty, 2.7 fF, with the early derate), so its hold paths lose that much. The
+  repair works at both corners and pads them, sized by the loss at SS.
+* Drop. The SRAM power for the drop analysis rises from 1.5 to 1.625 mW and the cells' switching power
+  with the clock, both by 8.3%, so the compact block's 1.31% becomes about 1.42% (est.) of the block's
+  1.5% share. More SLVT adds leakage, which is 2.3 mW of the block's 141 mW at 1.2 GHz.
+* Vt mix. SLVT at most 28% of cells on both databases, and RVT at least 35% after the recovery, whose
+  margin and guards stay as they are. The compact recovery reached 79.4% RVT.
+* Cells. About 70,000 synthesized and 80,000 placed cells, as for the compact derivative.
+
+Trials are judged at placement and global route (no overflow, WNS near zero at 769 ps) before detailed
+routing, and each that decides something has a record in runs/.
+
+
 Verification
 ------------
 

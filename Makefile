@@ -96,6 +96,26 @@ $(BUILD_DIR)/reports/congestion_map.rpt: $(BUILD_DIR)/grt.odb scripts/congestion
 	$(LAYOUT) scripts/congestion_map.tcl > $(LOGS)/congestion_map.log 2>&1 || { tail -20 $(LOGS)/congestion_map.log; exit 1; }
 	@tail -14 $@
 
+# Setup at SS and hold at FF by path group, on the global route of BUILD_DIR, or on the layout and
+# extraction of a sign-off run's folder given as TIMING_FROM
+TIMING_FROM ?=
+.PHONY: timing-groups
+timing-groups:
+	@mkdir -p $(BUILD_DIR)/reports
+	@for corner in SS FF; do \
+		if [ -z "$(TIMING_FROM)" ]; then \
+			report=$(BUILD_DIR)/reports/grt_groups_$$corner.rpt; \
+			TIMING_DB=$(BUILD_DIR)/grt.odb TIMING_CORNER=$$corner TIMING_REPORT=$$report \
+				$(LAYOUT) scripts/timing_groups.tcl > $(LOGS)/grt_groups_$$corner.log 2>&1; \
+		else \
+			report=$(TIMING_FROM)/timing_groups_$$corner.rpt; \
+			TIMING_DB=$(TIMING_FROM)/layout/final.odb TIMING_SPEF=$(TIMING_FROM)/parasitics/$$corner.spef \
+				TIMING_CORNER=$$corner TIMING_REPORT=$$report \
+				openroad -no_init -exit scripts/timing_groups.tcl > $(TIMING_FROM)/timing_groups_$$corner.log 2>&1; \
+		fi || exit 1; \
+		cat $$report; \
+	done
+
 # GDS, layout picture and the chip's feed points
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 

@@ -1,6 +1,6 @@
-# Setup at SS or hold at FF by path group, the worst paths and their clock skew, on a routed block with
-# sign-off's extraction: TIMING_DB (an .odb), TIMING_SPEF, TIMING_CORNER, TIMING_REPORT. The core period
-# comes from CORE_PERIOD_PS.
+# Setup at SS or hold at FF by path group, the worst paths and their clock skew: TIMING_DB (an .odb),
+# TIMING_SPEF (sign-off's extraction of a routed block, or empty for the global route's estimate),
+# TIMING_CORNER, TIMING_REPORT. The core period comes from CORE_PERIOD_PS.
 source flow/common.tcl
 
 set corner $::env(TIMING_CORNER)
@@ -11,7 +11,11 @@ foreach name $sram_masters { read_liberty $lib_dir/$name.lib }
 read_db $::env(TIMING_DB)
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $::env(TIMING_SPEF)
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+    read_spef $::env(TIMING_SPEF)
+} else {
+    estimate_parasitics -global_routing
+}
 set report [open $::env(TIMING_REPORT) w]
 
 # Groups by start and end, first match wins
@@ -34,7 +38,6 @@ proc master_of {pin} {
 
 # Clock arrival at the launching register's clock pin in ps, late for setup and early for hold
 proc launch_clock_arrival {start_pin check} {
-    if {[$start_pin is_top_level_port]} { return 0.0 }
     set clock_pin [get_pins -of_objects [get_cells -of_objects $start_pin] -filter "lib_pin_name == CLK"]
     sta::redirect_string_begin
     report_arrival $clock_pin
@@ -100,6 +103,11 @@ puts $report "check once the common path's pessimism is given back, group, path"
 # once the path search is done with.
 foreach path $worst {
     lassign $path slack start_pin capture common group start end
+    if {[$start_pin is_top_level_port]} {
+        # an input port has a delay against the mean arrival, and no clock pin
+        puts $report [format "%7.1f %7s %7.1f %6s  %-24s %s -> %s" $slack port $capture - $group $start $end]
+        continue
+    }
     set launch [launch_clock_arrival $start_pin $check]
     set skew [expr {$check eq "setup" ? $launch - $capture - $common : $capture - $launch - $common}]
     puts $report [format "%7.1f %7.1f %7.1f %6.1f  %-24s %s -> %s" $slack $launch $capture $skew $group $start $end]

@@ -877,7 +877,9 @@ limiting paths lie at its 2 ps margin in the lanes' products and sums (cycles 3 
 the fit (cycle 6) and the fit's products (cycle 14). The turnaround is already at its
 bound of 20 cycles, so no stage can be added to the loop. What would move these paths is a faster cell
 mix, which the leakage budget limits, a carry-save form of the divider step, or clock skew: on the
-limiting paths the launching registers get their clock 37 to 48 ps after the capturing ones.
+limiting paths the launching registers get their clock 37 to 48 ps after the capturing ones. That is
+the late arrival against the early one, and only 7 to 12 ps of it count once sign-off gives back the
+pessimism of the shared clock path (section 1.3 GHz grade, Baseline).
 
 Hold at FF is nearest its limit on the reference fill's write data into the window SRAMs (+2.9 ps,
 u_ref_fill.wr_data into window 0's banks). These paths rest on the SRAMs' typical-only view, so the

@@ -47,6 +47,38 @@ bme_compact_recovery,setup_slack_ns,0.002036
 bme_compact_recovery,synth_cells,79483
 bme_compact_recovery,timed_endpoints,47086
 bme_compact_recovery,wire_length_um,444462
+bme_fast,bench_block_cycles,498
+bme_fast,bench_power_from_ns,945
+bme_fast,bench_power_to_ns,9753
+bme_fast,cell_area_um2,11665.4
+bme_fast,core_area_um2,21556.8
+bme_fast,die_area_um2,22208.8
+bme_fast,excepted_endpoints,1184
+bme_fast,exceptions,16
+bme_fast,hold_slack_ns,0.003843
+bme_fast,max_delays_ns,10.769
+bme_fast,period_ns,0.769
+bme_fast,power_mw,152.825
+bme_fast,setup_slack_ns,0.017537
+bme_fast,synth_cells,69762
+bme_fast,timed_endpoints,47086
+bme_fast,wire_length_um,443566
+bme_fast_recovery,bench_block_cycles,498
+bme_fast_recovery,bench_power_from_ns,945
+bme_fast_recovery,bench_power_to_ns,9753
+bme_fast_recovery,cell_area_um2,11665.4
+bme_fast_recovery,core_area_um2,21556.8
+bme_fast_recovery,die_area_um2,22208.8
+bme_fast_recovery,excepted_endpoints,1184
+bme_fast_recovery,exceptions,16
+bme_fast_recovery,hold_slack_ns,0.009227
+bme_fast_recovery,max_delays_ns,10.769
+bme_fast_recovery,period_ns,0.769
+bme_fast_recovery,power_mw,152.087
+bme_fast_recovery,setup_slack_ns,0.00201
+bme_fast_recovery,synth_cells,81201
+bme_fast_recovery,timed_endpoints,47086
+bme_fast_recovery,wire_length_um,443566
 bme_recovery,bench_block_cycles,498
 bme_recovery,bench_power_from_ns,1006
 bme_recovery,bench_power_to_ns,10547

@@ -426,3 +426,55 @@ and bme_compact_recovery at commit 80c1329 (run record *Bench power-up fix and r
 chip should take this outline. The gate-level failure of 1.1 at power-up came from the testbench, which
 judged res_valid before the first reset had acted; the power-up rule under Resets above says what the
 chip may rely on, and holds for 1.0 as well.
+
+1.3 GHz grade
+-------------
+
+bme_fast is the compact block closed at 1.3 GHz: core_clk at 769 ps at SS, with apb_clk and the shift
+mode unchanged. It has the compact derivative's die of 181.980 by 122.040 um, its pins, layers, M7
+reservation and its 440 VDD and 430 VSS feed points, so a chip that takes the compact outline takes
+either grade in the same place. The netlist is its own (synthesis and repair at 769 ps), and its
+hand-off views come from ``make views VARIANT=fast`` into build/bme_fast_recovery/views, with the
+Liberty models timed at 769 ps.
+
+Every core port keeps its share of the period, counted from the mean clock arrival as above:
+
+.. list-table:: Port budgets of the 1.3 GHz grade, functional mode
+   :header-rows: 1
+   :widths: 30 14 18 38
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input and output delay
+   * - Reference
+     - west
+     - core_clk
+     - 346 ps (45% of 769 ps)
+   * - Current block
+     - west
+     - core_clk
+     - 308 ps (40%)
+   * - Seed
+     - north
+     - core_clk
+     - 385 ps (50%)
+   * - Result
+     - east
+     - core_clk
+     - 346 ps (45%)
+   * - APB
+     - south
+     - apb_clk
+     - 4,000 ps (40% of 10 ns)
+   * - Scan, chains 0 to 14
+     - south
+     - core_clk
+     - 307.6 ps (40% of 769 ps)
+   * - Scan, chain 15
+     - south
+     - apb_clk
+     - 4,000 ps
+
+core_rst_n is bounded to 769 ps from its pin to its synchronizer, and the crossings between the clocks
+to one core_clk period of 769 ps. The SRAM hold check of 77 ps is the compact block's.

@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - search clock, 833 ps
+     - search clock, 833 ps (769 ps in the 1.3 GHz grade)
    * - apb_clk
      - in
      - 1

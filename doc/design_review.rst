@@ -427,8 +427,8 @@ amended, and each finding below is covered by a run of the grade.
      - medium
      - The plan gives every fit stage's baseline slack (cycles 4 to 9 all miss by 28 to 41 ps) and
        names only logic reductions as fallbacks, not yet worked out.
-     - closure of the grade by physical means
-     - open
+     - closure of the grade by physical means (run record *1.3 GHz grade: baseline and closure*)
+     - passed: closed without an RTL change, setup +17.5 ps at SS on bme_fast
    * - G3
      - The port table left out the derate on the port register's own clock (11 to 14 ps) and used an
        SLVT setup time, where the recovery makes port registers RVT (30 ps), so it overstated what is
@@ -436,21 +436,22 @@ amended, and each finding below is covered by a run of the grade.
      - low
      - Table restated: 327, 365 and 288 ps for the inputs, 250, 288 and 211 ps for the outputs.
      - sign-off slack and port skew of both grade databases
-     - open
+     - passed: port paths at SS +30 ps or more on bme_fast and +16.3 ps on bme_fast_recovery, port
+       registers within 7.2 ps of the mean
    * - G4
      - The read path used 218 x 1.1 ps, where the hold margin assumes the macro scales 1.42 times at SS:
        218 x 1.42 x 1.05 = 325 ps would leave 394 ps, not 479.
      - low
      - The plan gives the baseline's worst read path (+288 ps), which covers the 85 ps difference.
      - sign-off slack of both grade databases
-     - open
+     - passed: no SRAM read path within 30 ps of its limit at SS on bme_fast
    * - G5
      - The hold cost of an SLVT launching register was given at FF (13 ps), but at SS it is 37 ps, so a
        +15 ps hold path at SS would fail by 22 ps.
      - low
      - Stated, and the repair pads hold at both corners.
      - sign-off hold at SS and FF, both modes, both grade databases
-     - open
+     - passed: hold +23.1 ps at SS and +3.8 ps at FF (SRAM write data, est.) on bme_fast
    * - G6
      - The LVT and SLVT figures mixed derated and plain clock-to-output values, the SLVT setup was the
        falling arc only, the RVT to SLVT gain on the rising edge is 40 ps (just short of the 41 ps

@@ -478,3 +478,11 @@ Every core port keeps its share of the period, counted from the mean clock arriv
 
 core_rst_n is bounded to 769 ps from its pin to its synchronizer, and the crossings between the clocks
 to one core_clk period of 769 ps. The SRAM hold check of 77 ps is the compact block's.
+
+The grade is signed off in release 1.3: ``signoff run --release`` gave SIGNOFF PASS on bme_fast and
+bme_fast_recovery at commit a8f7652 (run record *1.3 GHz grade: baseline and closure*). In the recovered
+block setup keeps the recovery's 2 ps margin (+2.01 ps at SS), hold keeps +9.2 ps at FF and +23.1 ps at
+SS, the port registers lie within 7.2 ps of the mean clock arrival, and the drop is 1.42% (est.) of the
+block's 1.5% share, with the SRAMs at 1.625 mW each for the analysis. The block draws 152.1 mW on the
+workload at TT at 1.3 GHz (est.), against 140.6 mW for the compact block at 1.2 GHz, so a chip that
+may take either grade should plan its grid for the larger figure.

@@ -1165,20 +1165,30 @@ Cycle budget
 ~~~~~~~~~~~~
 
 The table follows the worst setup path of the baseline (below) at SS with the late derate on clock and
-data. Figures from Liberty are at 10 ps input slew and 2.9 fF load, times 1.05.
+data. Figures from Liberty are at the path's load and clock slew (2.7 fF, 28 ps), times 1.05.
 
-=======================================================  ==========  ==========
-Item                                                     ps          Left
-=======================================================  ==========  ==========
-Period                                                   769         769
-Setup uncertainty                                        25          744
-Clock skew that counts, after the common path's          12          732
-pessimism is given back (worst paths: 7 to 12)
-Launching register clock to QN, SDFHx1 RVT (in the       104         628
-path: 2.7 fF, 28 ps clock slew)
-Capturing register setup (SDFHx1 SLVT in the path,       13          615
-falling data; 18 ps for rising data)
-=======================================================  ==========  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ps
+     - Left
+   * - Period
+     - 769
+     - 769
+   * - Setup uncertainty
+     - 25
+     - 744
+   * - Clock skew that counts, after the common path's pessimism is given back (worst paths: 7 to 12)
+     - 12
+     - 732
+   * - Launching register clock to QN, SDFHx1 RVT
+     - 104
+     - 628
+   * - Capturing register setup (SDFHx1 SLVT in the path, falling data; 18 ps for rising data)
+     - 13
+     - 615
 
 That leaves 615 ps for logic and wire behind an RVT register, and 642 or 657 ps behind an LVT or SLVT
 one (clock to QN 77 and 62 ps at the same load and slew, with the derate). The baseline's worst path
@@ -1198,21 +1208,50 @@ path has 744 - 240 - 12 - 13 = 479 ps for the parity select and the wire to the 
 
 Ports keep their share of the period, counted from the mean clock arrival at the registers:
 
-=============  =========  ========  ================================================================
-Port           Share      Budget    Left inside the block
-=============  =========  ========  ================================================================
-ref_* in       45%        346 ps    769 - 346 - 25 - 30 - 30 - 11 = 327 ps to the input register
-cur_* in       40%        308 ps    365 ps
-seed_* in      50%        385 ps    288 ps
-res_ready in   45%        346 ps    327 ps
-ref_ready,     45%        346 ps    769 - 346 - 25 - 104 - 30 - 14 = 250 ps from the register to the
-res_* out                           pin
-cur_ready out  40%        308 ps    288 ps
-seed_ready     50%        385 ps    211 ps
-out
-scan_* (func)  40%        308 ps    as cur_*; one flop or one pin away
-apb_p*         40%        4,000 ps  apb_clk is unchanged
-=============  =========  ========  ================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 54
+
+   * - Port
+     - Share
+     - Budget
+     - Left inside the block
+   * - ref_* in
+     - 45%
+     - 346 ps
+     - 769 - 346 - 25 - 30 - 30 - 11 = 327 ps to the input register
+   * - cur_* in
+     - 40%
+     - 308 ps
+     - 365 ps
+   * - seed_* in
+     - 50%
+     - 385 ps
+     - 288 ps
+   * - res_ready in
+     - 45%
+     - 346 ps
+     - 327 ps
+   * - ref_ready, res_* out
+     - 45%
+     - 346 ps
+     - 769 - 346 - 25 - 104 - 30 - 14 = 250 ps from the register to the pin
+   * - cur_ready out
+     - 40%
+     - 308 ps
+     - 288 ps
+   * - seed_ready out
+     - 50%
+     - 385 ps
+     - 211 ps
+   * - scan_* (func)
+     - 40%
+     - 308 ps
+     - as cur_*, one flop or one pin away
+   * - apb_p*
+     - 40%
+     - 4,000 ps
+     - apb_clk is unchanged
 
 The first 30 ps is an RVT register's setup (rising data), since the recovery takes port registers
 with slack to RVT. The second is the most by which a port register's clock may lie off the mean
@@ -1295,6 +1334,20 @@ Other budgets
 
 Trials are judged at placement and global route (no overflow, WNS near zero at 769 ps) before detailed
 routing, and each that decides something has a record in runs/.
+
+Closure
+~~~~~~~
+
+Means 2 and 5, with synthesis at the grade's period (means 3), closed the grade in two trials (run record *1.3 GHz grade: baseline and closure*). After
+the tree 50 registers started failing paths and went to SLVT, and the repair at 769 ps took the closed
+database to 21.5% SLVT of 81,201 cells. The second trial kept 15% instead of 20% of the tracks back on M3,
+M5 and M7 at global route, where the first had run one track over at four gcell edges of the band's
+inner row gaps. Sign-off then read +17.5 ps of setup at SS and +3.8 ps of hold at FF on the closed
+database. The worst setup paths are the fit's b u product (11.8 ps of skew counting) and the block
+context's read_entry register into every fit unit's Sp Sc (19 to 30 ps counting, since the register sits
+on another branch of the tree). Useful skew on that register's leaf, or a copy of it for each fit unit,
+would move the second; the first is at the fit's own logic depth. The clock tree, the placement and the
+RTL stayed as they were.
 
 
 Verification

@@ -1,6 +1,91 @@
 BME releases
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 adds the 1.3 GHz grade bme_fast: the compact derivative closed with core_clk at 769 ps at
+SS, in the same 181.98 by 122.04 um die (22,209 um2) with the same pins, layers, M7 reservation and feed
+points. It is handed off as bme_fast_recovery, the database of its leakage recovery ECO, beside
+bme_compact_recovery for the 1.2 GHz grade. Both serve the compact outline that the chip takes, and
+bme_recovery stays available in the larger 1.0 outline. ``signoff run --release`` gave SIGNOFF PASS on all
+six databases at commit a8f7652 (run record *1.3 GHz grade: baseline and closure*). The RTL, the
+testbench and the databases of 1.2 are unchanged: the four 1.2 layouts rebuilt to DEFs equal byte for
+byte to those of 80c1329.
+
+What changed:
+
+- The constraints take the core period from the configuration (CORE_PERIOD_PS, 833 ps by default), and
+  the port budgets, the scan ports' budget and the one-period bounds follow it. At 833 ps they are
+  exactly those of 1.2.
+- make VARIANT=fast builds the grade: synthesis at 769 ps, the compact floorplan, the registers that
+  start failing paths after the tree swapped to SLVT (50 cells), and a reserve of 15% instead of 20% on
+  M3, M5 and M7 at global route. signoff/bme_fast.toml and signoff/bme_fast_recovery.toml run the bench
+  at 769 ps through a copy of design.json that make writes into each build folder.
+- The plan's section *1.3 GHz grade* derives the cycle and port budgets, gives the baseline by path group
+  and the means of closure, and was reviewed before the first layout (findings G1 to G6).
+- scripts/timing_groups.tcl (make timing-groups) reports setup at SS and hold at FF by path group with
+  the worst paths' skew, on a global route or on a sign-off run's extraction.
+- CI builds the grade through detailed routing with its checks.
+
+.. list-table:: Targets of the 1.3 GHz grade (release runs at a8f7652, est. where the SRAMs count)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target (limit)
+     - bme_fast
+     - bme_fast_recovery
+   * - Sign-off (SIGNOFF PASS)
+     - PASS
+     - PASS
+   * - Core clock at SS (769 ps)
+     - 769 ps
+     - 769 ps
+   * - Die (at most 22,250 um2)
+     - 22,209 um2
+     - 22,209 um2
+   * - Block rate (at most 510 cycles)
+     - 498
+     - 498
+   * - Setup at SS / hold, worst (no negative slack)
+     - +17.5 / +3.8 ps
+     - +2.01 / +9.2 ps
+   * - Drop, worst rail (block's share 1.5%)
+     - 1.42%
+     - 1.42%
+   * - RVT / LVT / SLVT of cells (RVT at least 35% after recovery, SLVT at most 28%)
+     - 51.5 / 26.9 / 21.5%
+     - 74.2 / 19.8 / 6.0%
+   * - RVT / LVT / SLVT of cell area
+     - 56.2 / 26.4 / 17.4%
+     - 71.8 / 21.2 / 7.0%
+   * - Leakage at TT (as low as timing allows)
+     - 2.36 mW
+     - 2.27 mW
+   * - Power on the workload at TT
+     - 152.8 mW
+     - 152.1 mW
+
+The Vt shares come from ``make vt-report VARIANT=fast`` on the routed DEFs, the rest from sign-off, and
+the record check passed 18 of 18 on each database against the record runs at d1e0d98. The own checks
+(floorplan, equivalence, reset X, scan shift, Vt mix, clock report, the abstract's M7 check) passed on all
+three variants at a8f7652, and ``make views VARIANT=fast`` built the grade's views with Liberty timed at
+769 ps.
+
+The worst hold of the closed grade is +3.8 ps at FF on the reference fill's write data into window 0's
+bank 0, over the 77 ps SRAM check (est.); the compact block had +9.7 ps there. The recovery's swaps slow
+those paths, and the recovered grade's worst hold is +9.2 ps. At 1.3 GHz the grade runs 4K at 60 pictures a second at
+1.34 times real time.
+
+Weaknesses known in 1.3:
+
+- The drop of 1.42% leaves 0.08% of the block's 1.5% share, against 0.19% at 1.2 GHz.
+- The clock tree's skew at SS is 26.0 ps on placement wires (make clock-report), 1 ps over the plan's
+  target of 25 ps; sign-off's clock and port skew checks pass (port registers within 7.2 ps of the mean).
+- The plan's RTL fallbacks for the fit stages (a carry-save divider step, a carry-save rounding of b) were
+  not worked out, since the grade closed without them.
+- Everything listed under 1.2 and 1.0 still stands.
+
 Release 1.2
 -----------
 

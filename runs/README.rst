@@ -356,6 +356,74 @@ records explain each run.
      - 79,208 / 79,483
      - 16,191 / 16,350
 
+   * - `grade_closure`_ baseline, bme_compact at 769 ps
+     - 2026-12-23
+     - 37c1acd*
+     - sign-off slack (setup fails)
+     - -40.7
+     - -11,703
+     - +9.7
+     - 0
+     - 0
+     - 79,483
+     - 16,350
+   * - `grade_closure`_ trial 1
+     - 2026-12-23
+     - 37c1acd
+     - global route
+     - +8.2
+     - 0
+     - +9.6
+     - 4
+     -
+     -
+     - 16,502
+   * - `grade_closure`_ trial 2
+     - 2026-12-23
+     - 6d3489d*
+     - detailed route
+     - +12.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 81,201
+     - 16,517
+   * - `grade_closure`_ trial 2, sign-off slack
+     - 2026-12-23
+     - 6d3489d*
+     - sign-off slack, electrical, clocks
+     - +17.5
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 81,201
+     - 16,517
+   * - `grade_closure`_ record, both grade databases
+     - 2026-12-23
+     - d1e0d98
+     - whole sign-off, SIGNOFF PASS on both
+     - +17.5 / +2.01
+     - 0
+     - +3.8 / +9.2
+     - 0
+     - 0
+     - 81,201
+     - 16,517
+
+   * - `grade_closure`_ release, all six databases
+     - 2026-12-23
+     - a8f7652
+     - whole sign-off, SIGNOFF PASS on all six
+     - +18.3 / +2.05 / +23.3 / +2.04 / +17.5 / +2.01
+     - 0
+     - +2.9 / +2.9 / +9.7 / +10.1 / +3.8 / +9.2
+     - 0
+     - 0
+     - 79,208 / 79,483 / 81,201
+     - 16,191 / 16,350 / 16,517
+
 .. _place_first: place_first.rst
 .. _cts_sram_clocks: cts_sram_clocks.rst
 .. _grt_m6_capacity: grt_m6_capacity.rst
@@ -371,3 +439,4 @@ records explain each run.
 .. _compact_floorplan: compact_floorplan.rst
 .. _signoff_compact: signoff_compact.rst
 .. _bench_powerup: bench_powerup.rst
+.. _grade_closure: grade_closure.rst

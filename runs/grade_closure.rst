@@ -11,7 +11,8 @@ Baseline
 --------
 
 The routed DEF of bme_compact at commit 80c1329, unchanged, timed by ``signoff run
-signoff/bme_fast.toml -D build=build/bme_compact --only slack,clocks,electrical`` (commit 37c1acd) and
+signoff/bme_fast.toml -D build=build/bme_compact --only slack,clocks,electrical`` (with the constraints
+and configuration of commit 37c1acd, before it was committed) and
 by scripts/timing_groups.tcl on that run's extraction::
 
     fail setup/func/SS: -0.040703 ns (at least 0), g_fit[3].u_fit.low_sp_s7[5]$_DFF_P_/QN to
@@ -24,6 +25,20 @@ by scripts/timing_groups.tcl on that run's extraction::
     lane sums into the fit            203       85      -28.3     -957.2
     seeder                             15       13      -37.5     -304.7
     Launching cells of failing paths: 136 RVT, 57 LVT, 17 SLVT
+
+The ten worst endpoints, with the launching and capturing clock arrivals and the skew that counts once
+the shared path's pessimism is given back (ps)::
+
+    -40.7   263.6   222.1   11.8  g_fit[3].u_fit.low_sp_s7[5] -> g_fit[3].u_fit.offset_s8[2]
+    -40.0   265.1   222.9    7.3  g_fit[2].u_fit.offset_s8[3] -> g_fit[2].u_fit.b_u_s9[18]
+    -37.8   262.4   220.3   12.4  g_fit[1].u_fit.high_sp_s7[0] -> g_fit[1].u_fit.offset_s8[7]
+    -37.5   260.4   226.4    8.9  u_seeder.operand_value[0] -> u_seeder.product[15]
+    -37.2   260.6   221.0    7.2  g_lane[3].u_lane.pp[48] -> g_lane[3].u_lane.pp_sum[17]
+    -36.7   260.9   217.1    9.2  g_fit[0].u_fit.rem_s3[11] -> g_fit[0].u_fit.rem_s4[32]
+    -36.4   265.6   223.3   12.2  g_fit[2].u_fit.low_sp_s7[1] -> g_fit[2].u_fit.offset_s8[7]
+    -36.3   263.0   222.1   11.1  g_fit[3].u_fit.offset_s8[0] -> g_fit[3].u_fit.b_u_s9[22]
+    -35.7   263.0   222.3   10.9  g_fit[3].u_fit.offset_s8[0] -> g_fit[3].u_fit.b_u_s9[15]
+    -35.3   260.6   221.0    7.1  g_lane[3].u_lane.pp[48] -> g_lane[3].u_lane.pp_sum[16]
 
 Every fit stage from rem_s4 to b_u_s9 missed by 28 to 41 ps. Hold at FF kept +9.7 ps (window SRAM
 write data, 77 ps check), and the SRAM reads, ports and crossings had over 30 ps. On the worst path the
@@ -40,7 +55,7 @@ Trials
 
    * - Figure
      - Trial 1 (37c1acd)
-     - Trial 2 (6d3489d)
+     - Trial 2 (6d3489d, run before it was committed)
      - Trial 2, routed
    * - Change
      - synthesis at 769 ps, launching registers of failing paths to SLVT after the tree
@@ -102,7 +117,22 @@ track over at four gcell edges::
     [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
     Total          2627652        778075           29.61%             0 /  3 /  4
 
-All four lay on vertical layers in the band's inner row gaps (x 29, 36 and 55 um, y 60 and 77 um), where
+By group on the global route (make timing-groups, the layout tool's estimate), setup and hold were met::
+
+    Setup at SS, core_clk 769 ps, by path group: endpoints within 30 ps, failing, worst and total
+    control and compare                 7        0       14.5        0.0
+    fit divider and products           84        0        8.2        0.0
+    lane products and sums             48        0        8.9        0.0
+    lane sums into the fit             31        0       16.5        0.0
+    seeder                              3        0       26.6        0.0
+
+    Hold at FF, core_clk 769 ps, by path group: endpoints within 30 ps, failing, worst and total
+    SRAM writes and addresses         424        0       11.1        0.0
+    control and compare              2680        0       10.3        0.0
+    fit divider and products         2508        0        9.6        0.0
+    lane products and sums           1977        0       10.1        0.0
+
+All four overflowing edges lay on vertical layers in the band's inner row gaps (x 29, 36 and 55 um, y 60 and 77 um), where
 our congestion map gave 103% at (30.2, 56.2) um. The repair had added 401 setup buffers and 3,655 hold
 buffers, against 3,235 hold buffers in the compact block, and the makefile stopped before detailed
 routing.
@@ -144,6 +174,70 @@ counting), followed by the block context's read_entry register into every fit un
 on the reference fill's write data into window 0's bank 0, +3.8 ps over the 77 ps check (est.), where
 the compact block had +9.7 ps. The closed database has 21.5% SLVT and 51.5% RVT of 81,201 cells
 (``make vt-mix VARIANT=fast VT_LAYOUT=build/bme_fast/final.def``).
+
+Leakage recovery
+----------------
+
+The recovery ECO (eco/recovery.tcl, margin and guards unchanged) ran on the closed grade with sign-off's
+extraction of it (``make recovery VARIANT=fast``)::
+
+    recovery: before, RVT 51.54%, LVT 26.94%, SLVT 21.52% of 81201 cells, setup SS +17.2, FF +214.2,
+        TT +161.5, hold SS +23.1, FF +4.6, TT +14.6
+    recovery: after, RVT 74.19%, LVT 19.77%, SLVT 6.04% of 81201 cells, setup SS +2.0, FF +188.9,
+        TT +122.9, hold SS +23.1, FF +9.1, TT +14.6
+    recovery: leakage at TT 0.1712 mW in cells before, 0.0737 mW after; SRAMs 2.1913 mW
+
+Its 20,266 cells below RVT lie mostly at the ends of the lanes' bi-average (p, 2,537), the fit's Sp Sc
+(2,132), the lanes' p c products (1,942) and the fit's b u product (1,368).
+
+Whole runs
+----------
+
+``make -k -j2 signoff-variant VARIANT=fast SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` at commit d1e0d98 gave
+SIGNOFF PASS on both databases, and every own check, the Vt reports and the views passed::
+
+    SIGNOFF PASS bme_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS bme_fast_recovery: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SCAN-SHIFT PASS: 16 chains, 11019 scan flops (lengths 137 to 726), 1516 bits each shifted through
+    ABSTRACT-M7 PASS
+
+=================================  ==================  ==================
+Figure                             bme_fast            bme_fast_recovery
+=================================  ==================  ==================
+Setup at SS                        +17.5 ps            +2.01 ps
+Hold, worst (FF)                   +3.8 ps (SRAM)      +9.2 ps
+Hold at SS                         +23.1 ps            +23.1 ps
+Drop, worst rail (est.)            1.42%               1.42%
+Leakage at TT                      2.36 mW             2.27 mW
+Power on the workload at TT        152.8 mW            152.1 mW
+Port register skew                 7.2 ps              7.2 ps
+Clock slew at TT                   31.6 ps             31.6 ps
+Block rate                         498 cycles          498 cycles
+=================================  ==================  ==================
+
+On the recovered block (``make timing-groups VARIANT=fast TIMING_FROM=build/signoff/bme_fast_recovery``)
+every logic group ends at the recovery's 2 ps margin, the ports at +16.3 ps, and hold at FF rises to
++9.2 ps at the SRAM write data, since the swaps slowed those paths::
+
+    Setup at SS, core_clk 769 ps, by path group: endpoints within 30 ps, failing, worst and total
+    control and compare               476        0        2.2        0.0
+    fit divider and products          936        0        2.1        0.0
+    lane products and sums            515        0        2.0        0.0
+    lane sums into the fit            259        0        2.1        0.0
+    ports                              94        0       16.3        0.0
+    seeder                             37        0        2.6        0.0
+
+The drop came out at the plan's estimate of 1.42%, 8.3% above the compact block's 1.31%. The tree's skew
+at SS on placement wires is 26.0 ps (make clock-report), 1 ps over the plan's target of 25 ps, which no
+check of sign-off binds. The ``--release`` runs of both databases followed at commit a8f7652.
+
+The routed and recovered grade, by unit (``make placement_image VARIANT=fast``) and as laid out:
+
+.. image:: ../doc/placement_bme_fast.png
+   :width: 420
+
+.. image:: ../doc/layout_fast.png
+   :width: 420
 
 What was not tried
 ------------------

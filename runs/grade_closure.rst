@@ -229,7 +229,22 @@ every logic group ends at the recovery's 2 ps margin, the ports at +16.3 ps, and
 
 The drop came out at the plan's estimate of 1.42%, 8.3% above the compact block's 1.31%. The tree's skew
 at SS on placement wires is 26.0 ps (make clock-report), 1 ps over the plan's target of 25 ps, which no
-check of sign-off binds. The ``--release`` runs of both databases followed at commit a8f7652.
+check of sign-off binds.
+
+The ``--release`` runs followed at commit a8f7652 in the working folder, one variant at a time (``make -k
+-j2 signoff-closed signoff-recovery VARIANT=... SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4``), and repeated
+every recorded figure::
+
+    SIGNOFF PASS bme_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bme_fast_recovery: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS bme: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bme_recovery: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS bme_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bme_compact_recovery: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  record       18 of 18 items passed, 0 s   (each of the six)
+
+Before them, the four layouts of 1.2 were rebuilt with the grade's changes to the shared scripts in place
+(make recovery for base and compact), and their routed DEFs equal those of 80c1329 byte for byte.
 
 The routed and recovered grade, by unit (``make placement_image VARIANT=fast``) and as laid out:
 

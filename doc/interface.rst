@@ -461,3 +461,106 @@ Scan
 In normal operation scan_en and scan_mode are held low. For shift both are high and both clocks run at
 10 ns, and in scan_mode the reset pins drive the resets directly. The clock gates are open while
 scan_en is high.
+
+Revision 2
+----------
+
+Revision 2 adds a flag that tells the chip's firmware whether the core holds any work, so that the chip
+can stop the block's clocks while its stream is idle. It is built as a functional ECO on the released
+compact databases (*BME design plan*, section Revision 2). Everything above holds for revision 2 as well,
+except the two registers below and the timing note at the end of this section. The search results, the
+block rate and every handshake are those of revision 1.
+
+=======  ========  ======  ==================================================  ============
+Offset   Name      Access  Fields                                              Reset
+=======  ========  ======  ==================================================  ============
+0x000    ID        RO      [31:16] 0x424D, [15:8] version 0x02, [7:0] LANES    0x424D0208
+0x010    STATUS    RO      [15:0] blocks completed since the last core reset,  0
+                           [16] IDLE
+=======  ========  ======  ==================================================  ============
+
+Bits 31:17 of STATUS read as zero. A write to STATUS completes with apb_pslverr high, as in revision 1.
+
+Work
+~~~~
+
+The core's state at a core_clk edge is the state that its registers hold just after that edge. The core
+holds work at an edge when any of the following is true there:
+
+* It has taken a current-block beat or a seed of a block whose result has not yet been taken on the
+  result port, and has not dropped that beat. Beats are dropped after a core reset up to each port's
+  first row-start marker, with a row that the row alignment drops (section Rows), and for seeds beyond the
+  first min(4, PASSES) of a block. A dropped beat counts until it leaves the port's queue.
+* It has taken a reference beat that is not yet written into its window. A beat waits in the port's
+  queue while the fill rule of *BME design plan* holds its strip back, or while its row-start marker waits
+  for the other streams. Every reference beat of a row is written before the search of the row's last
+  block starts, so before that block's result is offered.
+* A result is offered on the result port or waits behind the one offered.
+
+A core reset ends all work, because the beats and results held are lost. The core forms IDLE from its
+own state, one core_clk cycle behind the ports: IDLE falls one edge after the edge that takes the first
+beat of new work, and rises one edge after the edge that ends the last work. When that edge takes a
+result, the count goes up at the same edge as IDLE rises.
+
+The status word
+~~~~~~~~~~~~~~~
+
+IDLE and the count travel to the APB side together, as one status word, over the handshake that also
+carries the snapshots. Every transfer over it carries the core's current word, and the core sends one
+after every result, after either domain leaves reset, and whenever IDLE has changed. When IDLE changes
+while a transfer is under way, another follows once that one has finished. STATUS therefore follows the
+core within about 100 ns, and never more than 250 ns, including when nothing else happens at the ports.
+A busy or idle period shorter than that need not appear in STATUS at all. No word is sent while the core
+is in reset.
+
+A read of STATUS returns IDLE and the count from one word, never a mix of two. What a read tells:
+
+* IDLE 1 with count C: at some core_clk edge in the 250 ns before the read completed, the core held no
+  work and C results had been taken since the last core reset, modulo 2^16.
+* IDLE 0 with count C: at some core_clk edge in that window the core held work and the count was C.
+
+Three cases around resets add to this:
+
+* An edge at which the core is in reset counts with the state that the core had before the reset. From a
+  core reset until the first word after it arrives, a read returns the last word that the APB side
+  copied before the reset, with either IDLE value.
+* For 250 ns after the APB side leaves reset, a read can return the reset value (IDLE 0, count 0). A
+  transfer that waited through the APB reset carries a word from before it, so the APB side does not
+  take the status word of the first transfer that it serves after its reset. The core's next word
+  follows within 250 ns.
+* When both resets are asserted together, STATUS reads 0, and then IDLE 1 and count 0 unless new work has
+  arrived.
+
+IDLE 0 in the reset value means that the state is not yet known. A read of IDLE 1 therefore always
+means that the core was idle at some edge within 250 ns before the read. The chip's clock-stop sequence in *BME integration notes* relies on that.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * -
+     - core_rst_n alone
+     - apb_rst_n alone
+   * - Work
+     - lost
+     - unchanged, and the core goes on with it
+   * - STATUS during the reset
+     - keeps the last word that the APB side copied before the reset
+     - held at its reset value (IDLE 0, count 0), and apb_pready is low
+   * - STATUS after the reset
+     - within about 100 ns (at most 250 ns) after the core leaves reset, IDLE 1 and count 0, unless new
+       work has arrived by then
+     - the reset value until the core's next word arrives, within about 100 ns (at most 250 ns) after
+       the APB side leaves reset
+
+Timing against revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block's snapshot waits while a transfer is under way, as in revision 1, and revision 2 makes more
+transfers: one when IDLE falls and up to two when it rises. A block that starts shortly after IDLE has
+changed can therefore wait up to one transfer (about 50 ns) longer for its snapshot than in revision 1,
+and its result comes that much later. Under sustained traffic IDLE stays 0, so the block rate and the
+cycle counts of a sustained run are those of revision 1.

@@ -1,4 +1,5 @@
-include = ["signoff/bme.limits.toml", "signoff/bme_sources.toml", "signoff/bme_common.toml"]
+include = ["signoff/bme.limits.toml", "signoff/bme_sources.toml", "signoff/bme_common.toml",
+           "signoff/bme_faults.toml"]
 design = "design.json"
 
 [vars]

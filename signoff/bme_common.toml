@@ -75,15 +75,3 @@ reason = "no register field lies in APB write data bits 31:24, and seed bits 35 
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
-
-# Faults that the bench must catch. Each patch is a deliberate test fault in the RTL; the bench item
-# named must pass on the design and fail on the patched copy.
-[[fault]]
-name = "res_valid_raw_reset"
-patch = "tests/faults/res_valid_raw_reset.patch"
-fails = "bench:run/test=core_reset,seed=3"
-
-[[fault]]
-name = "reset_sync_one_stage"
-patch = "tests/faults/reset_sync_one_stage.patch"
-fails = "bench:run/test=core_reset,seed=3"

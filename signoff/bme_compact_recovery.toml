@@ -1,5 +1,6 @@
 # Compact derivative after the leakage recovery ECO: Vt swaps on the closed routed block
-include = ["signoff/bme_compact.limits.toml", "signoff/bme_compact_sources.toml", "signoff/bme_common.toml"]
+include = ["signoff/bme_compact.limits.toml", "signoff/bme_compact_sources.toml", "signoff/bme_common.toml",
+           "signoff/bme_faults.toml"]
 design = "design.json"
 
 [vars]

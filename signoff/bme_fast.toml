@@ -1,5 +1,6 @@
 # 1.3 GHz grade in the compact outline, closed block
-include = ["signoff/bme_fast.limits.toml", "signoff/bme_fast_sources.toml", "signoff/bme_common.toml"]
+include = ["signoff/bme_fast.limits.toml", "signoff/bme_fast_sources.toml", "signoff/bme_common.toml",
+           "signoff/bme_faults.toml"]
 # design.json with the grade's core period, written by make into the build folder, so that the bench and the
 # gate-level runs use the grade's clock
 design = "$build/design.json"

@@ -1,5 +1,6 @@
 # 1.3 GHz grade after the leakage recovery ECO: Vt swaps on the closed routed block
-include = ["signoff/bme_fast.limits.toml", "signoff/bme_fast_sources.toml", "signoff/bme_common.toml"]
+include = ["signoff/bme_fast.limits.toml", "signoff/bme_fast_sources.toml", "signoff/bme_common.toml",
+           "signoff/bme_faults.toml"]
 # design.json with the grade's core period, written by make into the build folder
 design = "$build/design.json"
 

@@ -1,5 +1,6 @@
 # bme after the leakage recovery ECO: Vt swaps on the closed routed block
-include = ["signoff/bme.limits.toml", "signoff/bme_sources.toml", "signoff/bme_common.toml"]
+include = ["signoff/bme.limits.toml", "signoff/bme_sources.toml", "signoff/bme_common.toml",
+           "signoff/bme_faults.toml"]
 design = "design.json"
 
 [vars]

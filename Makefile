@@ -44,7 +44,7 @@ define run_stage
 endef
 
 .PHONY: all synth floorplan power scan place cts grt congestion route gds layout_image placement_image power_sources \
-	signoff_slack signoff signoff-variant lint early check_floorplan versions ci ci-flow clean
+	signoff_slack signoff signoff-variant eco_image lint early check_floorplan versions ci ci-flow clean
 
 all: gds
 
@@ -161,7 +161,9 @@ SIGNOFF_JOBS ?= 4
 .PHONY: signoff-closed signoff-recovery
 signoff:
 	$(MAKE) -k signoff-variant VARIANT=base; base=$$?; $(MAKE) -k signoff-variant VARIANT=compact; compact=$$?; \
-		$(MAKE) -k signoff-variant VARIANT=fast && test $$base -eq 0 && test $$compact -eq 0
+		$(MAKE) -k signoff-variant VARIANT=fast; fast=$$?; $(MAKE) -k signoff-eco-variant VARIANT=compact; \
+		compact_eco=$$?; $(MAKE) -k signoff-eco-variant VARIANT=fast && test $$base -eq 0 && test $$compact -eq 0 \
+		&& test $$fast -eq 0 && test $$compact_eco -eq 0
 
 signoff-variant: signoff-closed signoff-recovery check_floorplan equiv-final own-checks vt-report views
 
@@ -194,6 +196,7 @@ ci: lint
 	$(MAKE) views VARIANT=base VIEW_FROM=build/bme
 	$(MAKE) ci-flow VARIANT=compact
 	$(MAKE) ci-flow VARIANT=fast
+	$(MAKE) eco-bench VARIANT=compact
 
 ci-flow:
 	$(MAKE) route
@@ -362,7 +365,8 @@ $(VIEWS_DIR)/bme.def: $(VIEW_FROM)/final.def
 $(VIEWS_DIR)/bme.gds: $(VIEW_FROM)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS_DIR)/scan_chains.txt: $(BUILD_DIR)/scan_chains.txt
+VIEW_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+$(VIEWS_DIR)/scan_chains.txt: $(VIEW_CHAINS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -395,7 +399,7 @@ $(RECOVERY_DIR)/closed/parasitics/SS.spef: $(RECOVERY_FROM)/final.def $(POWER_SO
 
 RECOVERY_OUTPUTS := $(addprefix $(RECOVERY_DIR)/,route.odb final.def final.v)
 $(RECOVERY_OUTPUTS) &: $(RECOVERY_FROM)/route.odb $(RECOVERY_PARASITICS)/SS.spef $(RECOVERY_DIR)/start.def \
-		$(wildcard eco/*.tcl) $(FLOW_COMMON) constraints/func.sdc
+		eco/recovery.tcl $(FLOW_COMMON) constraints/func.sdc
 	@mkdir -p $(RECOVERY_LOGS)
 	RECOVERY_FROM=$(RECOVERY_FROM) RECOVERY_PARASITICS=$(RECOVERY_PARASITICS) BUILD_DIR=$(RECOVERY_DIR) \
 		$(call LAYOUT_AT,4) eco/recovery.tcl > $(RECOVERY_LOGS)/recovery.log 2>&1 \
@@ -411,3 +415,114 @@ $(RECOVERY_DIR)/final.gds: $(RECOVERY_DIR)/final.def flow/stream_gds.py
 # Vt mix of the closed and the recovered routed blocks
 vt-report: $(RECOVERY_FROM)/final.def vt-mix-recovery
 	$(MAKE) vt-mix VT_LAYOUT=$(RECOVERY_FROM)/final.def VT_CHECK=vt_mix_closed
+
+# Revision 2
+# A functional ECO on the recovered block of each grade of the compact outline (VARIANT=compact or fast). The
+# revision-1 sources stay as they are: eco/rev2.patch changes a copy of the RTL, bench and model in ECO_SRC,
+# and eco/rev2.tcl edits the recovered routed database into ECO_DIR.
+ECO_SRC := build/rev2
+ECO_DIR := build/$(DESIGN_NAME)_eco
+ECO_FROM := $(RECOVERY_DIR)
+ECO_CONFIG := signoff/$(DESIGN_NAME)_eco.toml
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_PERIOD_PS := $(or $(CORE_PERIOD_PS),833)
+
+.PHONY: eco-src eco-synth eco eco-gds signoff-eco eco-checks equiv-eco eco-bench
+eco-src: $(ECO_SRC)/patched
+$(ECO_SRC)/patched: eco/rev2.patch $(RTL) $(wildcard rtl/sim/*.v tb/*.sv model/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < eco/rev2.patch
+	touch $@
+
+# design.json of the patched sources at the grade's period
+$(ECO_DIR)/design.json: design.json $(ECO_SRC)/patched
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); clock = design["clocks"][0]; \
+		clock["period_ns"] = clock["target_ns"] = $(ECO_PERIOD_PS) / 1000; \
+		patched = lambda name: "$(ECO_SRC)/" + name if name.split("/")[0] in ("rtl", "tb", "model") else name; \
+		design["files"] = [patched(name) for name in design["files"]]; \
+		design["bench"]["files"] = [patched(name) for name in design["bench"]["files"]]; \
+		design["model"] = patched(design["model"]); \
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+
+# The patched design and bench alone, as CI runs them
+eco-bench: $(ECO_DIR)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/$(DESIGN_NAME)_eco_bench
+
+# The patched RTL's own synthesis, which the equivalence checks compare with the ECO's netlist
+eco-synth: $(ECO_DIR)/synth/bme.v
+$(ECO_DIR)/synth/bme.v: $(ECO_SRC)/patched constraints/func.sdc tools/synth.tcl
+	@mkdir -p $(ECO_DIR)/synth $(ECO_LOGS)
+	$(SYNTHESIZE) $(ECO_DIR)/synth constraints/func.sdc $(ECO_RTL) > $(ECO_LOGS)/synth.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
+
+# The recovered block's DEF is the start of the frozen check.
+$(ECO_DIR)/start.def: $(ECO_FROM)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco: $(ECO_DIR)/final.def
+
+# Edit step, into ECO_DIR/edit, with the final chain order
+ECO_EDIT := $(ECO_DIR)/edit
+ECO_EDIT_OUTPUTS := $(addprefix $(ECO_EDIT)/,route.odb final.def final.v) $(ECO_DIR)/scan_chains.txt
+$(ECO_EDIT_OUTPUTS) &: $(ECO_FROM)/route.odb $(ECO_FROM)/final.def $(BUILD_DIR)/scan_chains.txt eco/rev2.tcl \
+		$(FLOW_COMMON) constraints/func.sdc
+	@mkdir -p $(ECO_LOGS)
+	ECO_FROM=$(ECO_FROM) ECO_CHAINS=$(BUILD_DIR)/scan_chains.txt BUILD_DIR=$(ECO_DIR) ECO_STEP=edit \
+		$(LAYOUT) eco/rev2.tcl > $(ECO_LOGS)/rev2.log 2>&1 || { tail -20 $(ECO_LOGS)/rev2.log; exit 1; }
+	@grep -h '^rev2: [0-9]' $(ECO_LOGS)/rev2.log
+
+# Sign-off's extraction of the edited layout, which times the timing step
+ECO_PARASITICS := $(ECO_EDIT)/signoff/parasitics
+$(ECO_EDIT)/design.json: $(ECO_DIR)/design.json
+	cp $< $@
+
+$(ECO_PARASITICS)/SS.spef: $(ECO_EDIT)/final.def $(ECO_EDIT)/design.json $(POWER_SOURCES)
+	signoff run $(ECO_CONFIG) -D build=$(ECO_EDIT) --only parasitics -j 4 --out $(ECO_EDIT)/signoff \
+		> $(ECO_LOGS)/edit_parasitics.log 2>&1 || { tail -20 $(ECO_LOGS)/edit_parasitics.log; exit 1; }
+	@for corner in SS FF TT; do test -s $(@D)/$$corner.spef || { echo "no $(@D)/$$corner.spef"; exit 1; }; done
+
+# Timing step: flavour swaps on paths below the guard, into ECO_DIR
+ECO_OUTPUTS := $(addprefix $(ECO_DIR)/,route.odb final.def final.v)
+$(ECO_OUTPUTS) &: $(ECO_EDIT_OUTPUTS) $(ECO_PARASITICS)/SS.spef
+	ECO_FROM=$(ECO_FROM) ECO_CHAINS=$(BUILD_DIR)/scan_chains.txt BUILD_DIR=$(ECO_DIR) ECO_STEP=timing \
+		ECO_PARASITICS=$(ECO_PARASITICS) $(LAYOUT) eco/rev2.tcl > $(ECO_LOGS)/rev2_timing.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/rev2_timing.log; exit 1; }
+	@grep -h '^rev2: [0-9]' $(ECO_LOGS)/rev2_timing.log
+
+eco-gds: $(ECO_DIR)/final.gds
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/stream_gds.py
+	@mkdir -p $(ECO_LOGS)
+	klayout -zz -r flow/stream_gds.py -rd def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) > $(ECO_LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+
+signoff-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/start.def $(ECO_DIR)/synth/bme.v $(ECO_DIR)/design.json $(POWER_SOURCES)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)_eco $(SIGNOFF_FLAGS)
+
+# The ECO's netlist against the patched RTL, guided by the stages of its own synthesis
+equiv-eco: $(ECO_DIR)/final.v $(ECO_DIR)/synth/bme.v
+	$(EQUIV_CHECK) $(ECO_DIR)/final.v $(ECO_DIR)/equiv/run-final $(ECO_DIR)/synth/stages $(ECO_RTL)
+
+# The whole run on the ECO's database, then the own checks on it and its hand-off views
+.PHONY: signoff-eco-variant reset-x-eco
+signoff-eco-variant: signoff-eco eco-checks
+
+ECO_CHECK_VARIABLES = CHECKS_DIR=$(ECO_DIR)/checks SCAN_LAYOUT=$(ECO_DIR)/final.def SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt \
+	RECOVERY_LAYOUT=$(ECO_DIR)/final.def CLOCK_LAYOUT=$(ECO_DIR)/route.odb CLOCK_SPEF=$(ECO_PARASITICS)/SS.spef \
+	VIEW_FROM=$(ECO_DIR) VIEW_CHAINS=$(ECO_DIR)/scan_chains.txt VIEW_SPEF_DIR=$(ECO_PARASITICS)
+eco-checks: $(ECO_DIR)/final.gds
+	$(MAKE) -k reset-x-eco scan-shift vt-mix-recovery clock-report equiv-eco views $(ECO_CHECK_VARIABLES)
+
+reset-x-eco: $(ECO_SRC)/patched $(ECO_DIR)/synth/bme.v $(ECO_DIR)/final.v $(VT_CELL_MODELS)
+	$(call own_check,reset_x_eco_rtl,RESET-X,RESET-X,$(SIM_FOUR_STATE) reset_x_tb tests/reset_x_tb.sv $(ECO_RTL) rtl/sim/*.v +design=rtl)
+	$(call own_check,reset_x_eco_synth,RESET-X,RESET-X,$(SIM_GATE_LEVEL) reset_x_tb tests/reset_x_tb.sv $(ECO_DIR)/synth/bme.v $(GATE_MODELS) +design=synthesis)
+	$(call own_check,reset_x_eco_netlist,RESET-X,RESET-X,$(SIM_GATE_LEVEL) reset_x_tb tests/reset_x_tb.sv $(ECO_DIR)/final.v $(GATE_MODELS) +design=netlist +stitched)
+
+# The ECO's cells marked on the placement of its block
+eco_image: $(ECO_DIR)/final.def $(ECO_DIR)/start.def scripts/placement_image.py
+	$(PYTHON_EXE) scripts/placement_image.py --def $< --platform $(PLATFORM_DIR) --mark-from $(ECO_DIR)/start.def \
+		--image doc/placement_$(DESIGN_NAME)_eco.png --title "$(DESIGN_NAME)_eco: revision 2"

@@ -1,4 +1,4 @@
-# $PYTHON_EXE scripts/placement_image.py --def FINAL.def --platform PLATFORM_DIR --image OUT.png [--title TEXT]
+# $PYTHON_EXE scripts/placement_image.py --def FINAL.def --platform PLATFORM_DIR --image OUT.png [--title TEXT] [--mark-from START.def]
 import argparse
 import collections
 import glob
@@ -33,6 +33,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--platform", required=True)
 parser.add_argument("--image", required=True)
 parser.add_argument("--title", default="")
+parser.add_argument("--mark-from", dest="start_def", default="")
 args = parser.parse_args()
 start = time.time()
 
@@ -55,6 +56,15 @@ for lef in lefs:
         for macro, width, height in re.findall(r"MACRO (\S+).*?SIZE (\S+) BY (\S+) ;", handle.read(), re.S):
             sizes[macro] = (float(width), float(height))
 
+# Cells of an ECO's start, by name and master
+start_masters = {}
+if args.start_def:
+    with open(args.start_def) as handle:
+        start = handle.read()
+    start = start[start.index("\nCOMPONENTS"):start.index("\nEND COMPONENTS")]
+    start_masters = dict(re.findall(r"- (\S+) (\S+) ", start))
+    del start
+
 # DEF header, components and nets
 with open(args.def_file) as handle:
     text = handle.read()
@@ -63,6 +73,7 @@ die = db.Box(*map(int, re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\
 
 components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
 cells, macros = {}, []
+added, swapped = [], []
 for name, master, x, y, orient in re.findall(
         r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", components):
     if master.startswith(SKIPPED) or master not in sizes:
@@ -75,6 +86,10 @@ for name, master, x, y, orient in re.findall(
         macros.append(box)
     else:
         cells[name] = box
+    if start_masters and name not in start_masters:
+        added.append(box)
+    elif start_masters and start_masters[name] != master:
+        swapped.append(box)
 
 net_cells = []
 collecting = False
@@ -127,6 +142,15 @@ for box in macros:
 outline_layer = layout.layer(101, 0)
 top.shapes(outline_layer).insert(die)
 
+# ECO cells as squares of 2.5 um, so that single cells show at this scale
+mark = int(1.25 * units)
+added_layer = layout.layer(103, 0)
+swapped_layer = layout.layer(104, 0)
+for layer, boxes in ((added_layer, added), (swapped_layer, swapped)):
+    for box in boxes:
+        centre = box.center()
+        top.shapes(layer).insert(db.Box(centre.x - mark, centre.y - mark, centre.x + mark, centre.y + mark))
+
 # Legend and title
 label_layer = layout.layer(102, 0)
 row = die.height() // 17
@@ -134,6 +158,9 @@ text_size = row // 2
 legend_x = die.right + row
 entries = [(layers[group], f"{group} ({counts[group]})") for group in GROUPS]
 entries.append((macro_layer, f"SRAM macros ({len(macros)})"))
+if start_masters:
+    entries.append((added_layer, f"cells added by the ECO ({len(added)})"))
+    entries.append((swapped_layer, f"cells given another flavour ({len(swapped)})"))
 for index, (layer, label) in enumerate(entries):
     y = die.top - (index + 1) * row
     top.shapes(layer).insert(db.Box(legend_x, y, legend_x + 6 * row // 10, y + 6 * row // 10))
@@ -151,6 +178,8 @@ view.show_layout(layout, False)
 view.clear_layers()
 styles = [(layers[group], colour, 0) for group, colour in GROUPS.items()]
 styles += [(macro_layer, "#000000", 1), (outline_layer, "#000000", 1)]
+if start_masters:
+    styles = [(added_layer, "#ff0000", 0), (swapped_layer, "#000000", 0)] + styles
 # Texts take text-color; the label layer is white because its own colour marks each text origin with a dot.
 styles.append((label_layer, "#ffffff", 1))
 for layer, colour, pattern in reversed(styles):

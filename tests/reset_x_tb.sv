@@ -84,11 +84,15 @@ module reset_x_tb;
   realtime first_unknown [8];
   logic [15:0] first_value [8];
 
+  // On a netlist with stitched chains, scan_out is the last flop of each chain, which needs no reset in
+  // functional mode, so +stitched leaves it out
+  bit stitched;
+
   task automatic check_outputs();
     if (!checking)
       return;
     foreach (values[i])
-      if ($isunknown(values[i]) && first_unknown[i] < 0.0) begin
+      if ($isunknown(values[i]) && first_unknown[i] < 0.0 && !(stitched && i == 7)) begin
         first_unknown[i] = $realtime;
         first_value[i] = values[i];
         failures++;
@@ -139,6 +143,7 @@ module reset_x_tb;
       check_cycles = 400;
     if (!$value$plusargs("design=%s", design_name))
       design_name = "bme";
+    stitched = $test$plusargs("stitched");
     foreach (first_unknown[i])
       first_unknown[i] = -1.0;
 
@@ -178,8 +183,9 @@ module reset_x_tb;
                  (i == 7) ? $sformatf("%b", first_value[i]) : $sformatf("%b", first_value[i][0]), first_unknown[i],
                  first_unknown[i] - release_time);
     if (failures == 0)
-      $display("RESET-X PASS %s: %0d control outputs (%0d bits) known for %0d apb_clk and %0d core_clk cycles after reset, %0d unknown before it",
-               design_name, $size(names), CONTROL_BITS, apb_cycles, core_cycles, unknown_at_start);
+      $display("RESET-X PASS %s: %0d control outputs (%0d bits) known for %0d apb_clk and %0d core_clk cycles after reset, %0d unknown before it%s",
+               design_name, $size(names) - stitched, CONTROL_BITS - 16 * stitched, apb_cycles, core_cycles,
+               unknown_at_start, stitched ? ", scan_out left out" : "");
     else
       $error("RESET-X FAIL %s: %0d of %0d control outputs unknown within %0d apb_clk cycles after reset",
              design_name, failures, $size(names), apb_cycles);

@@ -60,10 +60,10 @@ for lef in lefs:
 start_masters = {}
 if args.start_def:
     with open(args.start_def) as handle:
-        start = handle.read()
-    start = start[start.index("\nCOMPONENTS"):start.index("\nEND COMPONENTS")]
-    start_masters = dict(re.findall(r"- (\S+) (\S+) ", start))
-    del start
+        start_text = handle.read()
+    start_text = start_text[start_text.index("\nCOMPONENTS"):start_text.index("\nEND COMPONENTS")]
+    start_masters = dict(re.findall(r"- (\S+) (\S+) ", start_text))
+    del start_text
 
 # DEF header, components and nets
 with open(args.def_file) as handle:

@@ -31,6 +31,22 @@ bme_compact,setup_slack_ns,0.023297
 bme_compact,synth_cells,69207
 bme_compact,timed_endpoints,47086
 bme_compact,wire_length_um,444462
+bme_compact_eco,bench_block_cycles,498
+bme_compact_eco,bench_power_from_ns,1006
+bme_compact_eco,bench_power_to_ns,10547
+bme_compact_eco,cell_area_um2,11505.5
+bme_compact_eco,core_area_um2,21556.8
+bme_compact_eco,die_area_um2,22208.8
+bme_compact_eco,excepted_endpoints,1192
+bme_compact_eco,exceptions,16
+bme_compact_eco,hold_slack_ns,0.010089
+bme_compact_eco,max_delays_ns,10.833
+bme_compact_eco,period_ns,0.833
+bme_compact_eco,power_mw,140.345
+bme_compact_eco,setup_slack_ns,0.002034
+bme_compact_eco,synth_cells,66074
+bme_compact_eco,timed_endpoints,47106
+bme_compact_eco,wire_length_um,445863
 bme_compact_recovery,bench_block_cycles,498
 bme_compact_recovery,bench_power_from_ns,1006
 bme_compact_recovery,bench_power_to_ns,10547
@@ -63,6 +79,22 @@ bme_fast,setup_slack_ns,0.017537
 bme_fast,synth_cells,69762
 bme_fast,timed_endpoints,47086
 bme_fast,wire_length_um,443566
+bme_fast_eco,bench_block_cycles,498
+bme_fast_eco,bench_power_from_ns,945
+bme_fast_eco,bench_power_to_ns,9753
+bme_fast_eco,cell_area_um2,11672.6
+bme_fast_eco,core_area_um2,21556.8
+bme_fast_eco,die_area_um2,22208.8
+bme_fast_eco,excepted_endpoints,1192
+bme_fast_eco,exceptions,16
+bme_fast_eco,hold_slack_ns,0.009228
+bme_fast_eco,max_delays_ns,10.769
+bme_fast_eco,period_ns,0.769
+bme_fast_eco,power_mw,151.567
+bme_fast_eco,setup_slack_ns,0.00203
+bme_fast_eco,synth_cells,70350
+bme_fast_eco,timed_endpoints,47106
+bme_fast_eco,wire_length_um,445022
 bme_fast_recovery,bench_block_cycles,498
 bme_fast_recovery,bench_power_from_ns,945
 bme_fast_recovery,bench_power_to_ns,9753

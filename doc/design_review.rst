@@ -460,3 +460,95 @@ amended, and each finding below is covered by a run of the grade.
      - Figures corrected in the plan.
      - the plan's cycle budget
      - fixed
+
+Review of revision 2
+--------------------
+
+Before the ECO was written, the revision-2 specification (*BME interface*, section Revision 2) and the
+ECO plan (*BME design plan*, section Revision 2) were reviewed by a reviewer who had no part in them and
+got only the requirements and those two sections. Both were then amended. The revision-2 testbench,
+written from the specification, found E3 again on the RTL before it was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 26 17 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The firmware stops the senders, reads IDLE 1 at once and stops the clocks. The word it read can
+       date from before the last beats, so the clocks stop with a block loaded and its result still to
+       come.
+     - high
+     - *BME integration notes* give the clock-stop sequence: stop the senders at the end of a row, wait
+       250 ns, then wait for IDLE 1 with the count of blocks sent.
+     - bench run status (IDLE 1 with the full count after the traffic stops)
+     - passed: the status run reads IDLE 1 with the full count once the senders stop, on both ECO databases (record runs)
+   * - E2
+     - A new flop joined to the nearest leaf clock could land behind a lane's or window's clock gate
+       and miss edges, so busy would freeze while the lanes are idle.
+     - high
+     - Each new flop takes its sibling register's leaf net by query (busy and busy_seen that of
+       status_dirty, each bit 16 that of its bit 15), never a gated one.
+     - equivalence (clock of every register) and sign-off's clocks check on both ECO databases
+     - passed: sign-off equiv, rtl and clocks on both ECO databases (record runs at 4ea5586)
+   * - E3
+     - A request that waits through an APB reset is served after it with a word from before it. With
+       the APB side held in reset for 2 us after a core reset, STATUS showed IDLE 1 45 ns after the
+       reset, while the core had held work for 2 us.
+     - medium
+     - The APB side takes no status word from the first transfer that it serves after its reset
+       (new register status_stale), and the core's next word follows. The interface states it.
+     - bench run apb_reset
+     - passed: run apb_reset of the patched bench, which failed on the RTL before status_stale
+   * - E4
+     - Status transfers on every IDLE change take the handshake that the snapshots use, so a block that
+       starts right after IDLE changed waits one transfer longer for its snapshot than in revision 1.
+     - medium
+     - Not changed in the hardware, since a hold-off timer for the word would cost more cells. The
+       interface states the delay of up to one transfer (about 50 ns). Under sustained traffic IDLE stays
+       0, so the block rate is unchanged.
+     - bench run workload: 498 cycles a block, as in revision 1
+     - accepted: block rate 498 cycles in the record runs of both ECO databases
+   * - E5
+     - Senders stopped in mid-row, or a reference sender that has begun the next row, leave reference
+       beats waiting on the fill rule or on a row marker, so IDLE stays 0 and the clocks never stop.
+     - medium
+     - The interface counts such beats as work, and the clock-stop sequence stops all three senders
+       together at the end of a row.
+     - bench run status (senders stop at a row end, IDLE reads 1)
+     - passed: the status run
+   * - E6
+     - With the count raised at the edge that takes a result and busy one edge later, a word could
+       show IDLE 0 with the new count, a pair that never existed.
+     - low
+     - Disputed: the count rises one edge after the take (the result queue's done flag is registered),
+       at the same edge as busy falls, so every word has a pair that existed. The interface says so.
+     - bench: every STATUS read of every run is checked as a pair
+     - passed: every STATUS read of all 12 runs judged as a pair
+   * - E7
+     - The change term ORed after status_dirty's reset could set it in reset and send a word then.
+     - low
+     - Disputed: status_dirty resets to 1, so the term changes nothing in reset, and the handshake
+       raises no request while the core is in reset.
+     - four-state reset check on the patched RTL and the ECO's netlist
+     - passed: reset check on the patched RTL, its synthesis and both ECO netlists
+   * - E8
+     - A core reset longer than 250 ns leaves every edge in the window in reset, and the rule had no
+       state for them.
+     - low
+     - The interface counts an edge in reset with the state before the reset, and says that STATUS keeps
+       the last word copied before the reset until the first word after it.
+     - bench runs core_reset and row_reset
+     - passed: runs core_reset and row_reset
+   * - E9
+     - The plan did not say in which polarity the copied gates take their inputs.
+     - low
+     - The ECO script reads each register's stored polarity by case analysis and moves every pin of a
+       copy in the polarity of the pin it replaces; the plan states it.
+     - equivalence of the ECO's netlist with the patched RTL and its synthesis
+     - passed: sign-off equiv and rtl, and the own proof, on both ECO databases

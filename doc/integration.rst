@@ -486,3 +486,41 @@ SS, the port registers lie within 7.2 ps of the mean clock arrival, and the drop
 block's 1.5% share, with the SRAMs at 1.625 mW each for the analysis. The block draws 152.1 mW on the
 workload at TT at 1.3 GHz (est.), against 140.6 mW for the compact block at 1.2 GHz, so a chip that
 may take either grade should plan its grid for the larger figure.
+
+Revision 2
+----------
+
+Revision 2 adds the IDLE flag in STATUS bit 16 and reads ID version 0x02 (*BME interface*, section
+Revision 2). It is handed off for the compact outline in both grades, as bme_compact_eco at 1.2 GHz and
+bme_fast_eco at 1.3 GHz, each a functional ECO on the released recovered database of its grade
+(``make eco eco-gds VARIANT=compact`` or ``VARIANT=fast``, into build/bme_compact_eco and
+build/bme_fast_eco, and ``make eco-checks`` for the own checks and the views). The die, the pins and
+their order, the power grid, the M7 reservation, the feed points and every placed cell of revision 1 are
+unchanged, so a chip that takes the compact outline takes revision 2 in the same place. The netlist, the
+scan chain order (scan_chains.txt in the views) and the timing and power views are the revision's own.
+The revision-1 databases still build from the same checkout.
+
+Stopping the clocks
+~~~~~~~~~~~~~~~~~~~
+
+A core whose streams are idle can have its clocks stopped once the block holds no work. The chip's
+firmware does it in this order:
+
+#. Stop the three senders together at the end of a row: after the last current-block beat and seed of
+   the row's last block and the row's last reference strip, and before any beat of the next row. Keep
+   res_ready high, or take every result.
+#. Wait at least 250 ns, and then read STATUS until IDLE reads 1. The count then equals the number of
+   blocks sent since the last core reset, modulo 2^16, which the firmware can check as well.
+#. Stop core_clk, and apb_clk once the last APB transfer has completed.
+
+The wait in step 2 matters: a read in the first 250 ns after the stop can return a word from before the
+last beats arrived. If the senders stop in mid-row instead, reference strips that they sent ahead wait in
+the input queue for blocks that have not come, and IDLE stays 0. After an APB reset STATUS reads 0 (IDLE
+0, not yet known) until the core's next word arrives, within 250 ns.
+
+While the clocks are stopped, the outputs hold what they showed at the last edge: ref_ready, cur_ready
+and seed_ready high, since the input queues are empty, res_valid low, and apb_pready high. No beat or
+transfer moves without a clock edge, so the senders and the APB master must offer nothing until the
+clocks run again. When the clocks restart, the block goes on where it stopped, and the first block after
+the restart can wait up to one handshake transfer (about 50 ns) longer for its snapshot than in
+revision 1, because the core sends a status word as IDLE falls.

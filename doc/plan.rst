@@ -1350,6 +1350,225 @@ would move the second; the first is at the fit's own logic depth. The clock tree
 RTL stayed as they were.
 
 
+Revision 2
+----------
+
+Revision 2 adds the IDLE flag to STATUS and raises the ID version to 0x02 (*BME interface*, section
+Revision 2). The chip needs it late, after both compact databases were released, so it is made as a
+functional ECO on the released recovered databases of both grades: bme_compact_recovery at 833 ps and
+bme_fast_recovery at 769 ps. The revision-1 RTL, scripts and databases stay as they are and still build.
+The RTL, bench and model changes of revision 2 form one patch, eco/rev2.patch, which make applies to a
+copy of the sources in build/rev2 (``make eco-src``). The model needs no change.
+
+The change
+~~~~~~~~~~
+
+The core already holds everything that tells whether it has work, in registers. We gather it in one
+new register, busy in the block context, loaded every cycle with the OR of:
+
+========================  =====================================================  =========
+Unit                      Registers                                              Count
+========================  =====================================================  =========
+each input port (3)       queue count (2 bits), and the port register's beat     3 x 3
+                          (valid and ready of the cycle before, ANDed)
+reference fill            window write enables wr_en (2)                         2
+current buffer            row of the block being loaded (4), halves in use (2)   6
+block context             opened entries (2)                                     2
+pass control              reading, turning, prepared, res_push                   4
+result queue              res_valid, tail_valid                                  2
+========================  =====================================================  =========
+
+A seed or current beat waits in its queue until it is used, and a reference beat until it is written,
+so the queue counts and the port registers cover every beat on its way. The seeder pops a block's first
+seed only after the block's context entry has opened, and the current buffer counts a row as it pops
+it, so a block whose seeds have started holds an opened entry, and one whose current beats have started
+holds a row count or a half, until pass control releases it at turnaround cycle 16. turning then runs
+to cycle 18, res_push marks the cycle in which the result enters its queue, and the queue holds it until
+it is taken. IDLE is the inverse of busy.
+
+The status word grows from 16 to 17 bits, IDLE at the top, in both status_hold (core side) and status
+(APB side), and a read of STATUS returns it as bit 16. Every request of the handshake loads the current
+word, as in revision 1. A second new register, busy_seen, follows busy one cycle later, and status_dirty
+is also set while the two differ, so a word follows every change of IDLE. busy's next value comes from
+all over the core and arrives about 830 ps after the clock at the layout tool's estimate, so the change
+is taken from the two registers and not from that value. The ID constant's version byte becomes 0x02.
+
+The netlist edits
+~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so eco/rev2.tcl writes the change out as cell additions and pin
+connections on the routed database, and finds every object by its register or port name. Every flop of
+this design is a scan flop with only an inverted output (QN), and synthesis may store a register
+inverted. The script therefore reads each register's stored polarity before it uses it: with the
+domain's reset held by case analysis, the D pin shows the reset value when the register is stored as is
+(the port registers, which have no reset, are read with their input held). Every register that the ECO
+reads was stored as is in both netlists. The edits, with the kit cells they take (all RVT):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Edit
+     - How
+     - Cells
+   * - busy
+     - OR2 of the two port-register bits of each port (not a beat), AND gates over the other registers of
+       each unit, two NAND4 and an OR2 into the new flop u_block_ctx.busy. Each register is read through
+       a BUFx2 of its own placed beside it, since a direct wire to the gate, tens of um long, made
+       half_full[0] of the current buffer 135 ps slow and failed 384 endpoints of its queue by up to 54 ps
+       at sign-off (first trial, 1.3 GHz grade).
+     - 28 BUF, 4 OR2, 5 AND4, 1 AND3, 2 NAND4, 1 flop
+   * - busy_seen and the update
+     - New flop u_block_ctx.busy_seen from the inverse of busy's QN. The inverter that drove
+       status_dirty's D pin gives way to a NAND2 that also takes the XNOR of busy's and busy_seen's QN,
+       so the D pin's path keeps its length. That inverter is the ECO's one removed cell.
+     - 1 flop, 1 INV, 1 XNOR2, 1 NAND2
+   * - status_hold[16] and status[16]
+     - A flop each, loaded by a copy of the AO32 that loads bit 15 of the same register. Each pin of the
+       copy that bit 15 takes from its own output, or from the count's bit 15 (core side) or from
+       status_hold[15] (APB side), moves to bit 16's signal in the same polarity, and every other pin stays
+       on the register's shared select nets.
+     - 2 flops, 2 AO32, 2 INV
+   * - status_stale
+     - New flop u_apb_regs.status_stale, the APB reset of one cycle before. Each of the 17 status bits
+       takes its keep and load selects from two new nets, load AND NOT stale and keep OR (load AND stale),
+       read by role from each bit's AO32.
+     - 1 flop, 1 INV, 1 AND2, 1 AO21
+   * - apb_prdata[16]
+     - A STATUS read decoded from the ports' input buffers (apb_paddr 0x010, apb_psel, apb_pwrite low) and
+       the APB reset, ANDed with status[16] and ORed into the flop's D pin
+     - 3 NOR4, 1 AND4, 1 NAND3, 1 NOR2, 1 OR2
+   * - ID version
+     - An ID read is the D pin of apb_prdata[30], which only ID sets. Bit 8 is ANDed with its inverse
+       and bit 9 ORed with it.
+     - 1 INV, 1 NOR2, 1 OR2
+
+That is 65 cells, five of them flops, with one inverter removed. The repair of the new nets that follows
+added one BUFx2 on the 1.2 GHz grade (66 cells in all) and sized one OR2 up to OR2x4 on the 1.3 GHz
+grade.
+
+Placement, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new flop starts at its sibling register (busy and busy_seen at status_dirty, each bit 16 at its bit
+15), and each gate at the mean position of the cells on its nets. The script takes the fill cells out,
+locks every start cell, and lets the detailed placer move the new cells alone onto the nearest free
+sites. The gates of busy therefore sit beside the units whose registers they read (the reference and
+current ports at the west edge, the seeder in the north region, pass control and the result queue in
+the field), and the flops and the STATUS logic sit in the south-east corner with the block context's
+status registers and the APB registers. No start cell moved. The fill goes back into the gaps that are
+left after routing.
+
+The new flops take the leaf clock net of their sibling register (busy and busy_seen that of
+status_dirty), so each runs on the same ungated branch of its own clock, and the tree gains four sinks
+and no cell. Each new flop joins its domain's scan chain right after the nearest chain flop on the same
+leaf net, takes that flop's scan enable, and keeps any hold buffers of the link ahead of it. The chain
+order file build/bme_*_eco/scan_chains.txt is rewritten with the four flops in place: three in a core
+chain and status[16] in chain 15.
+
+Only the nets whose pins changed lose their wires. The global router routes them and the new nets with
+the flow's layer reserves and the M7 blockages in place, and the detailed router then routes them. The
+repair that follows is held to the new and touched nets: every other net and every start cell is marked
+dont_touch, and LVT and SLVT are barred.
+
+Timing step
+~~~~~~~~~~~
+
+The recovered blocks keep only 2 ps of setup, and the rerouted nets and new loads can take that from
+paths that the ECO does not touch: the 1.3 GHz grade's first full build met every new path but read
+-0.05 ps at sign-off on a lane product path (window 0's row[96] to lane 7's p[23]). The ECO therefore
+ends with a timing step, like the leakage recovery: sign-off's extraction of the edited layout
+(``signoff run --only parasitics``) is read by the layout tool in a fresh session, and every path below
+2 ps at SS gets the next faster flavour of its footprint on its cells, from the end back, while the path
+gains and each swapped cell keeps its hold slack at the flow's 10 ps margin or where it was. A swap keeps
+every wire. The step swapped 4 cells on the 1.2 GHz grade and 18 on the 1.3 GHz grade, all in the lanes
+and fit units, and none of the new cells.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst new paths at SS and FF, from the timing step's report on sign-off's extraction of each
+ECO layout (build/bme_*_eco/reports/new_paths.rpt):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - 1.2 GHz (833 ps)
+     - 1.3 GHz (769 ps)
+   * - busy's tree into busy, setup at SS
+     - +194.5 ps
+     - +97.1 ps
+   * - raise into status_hold[16], setup at SS
+     - +103.6 ps
+     - +37.4 ps
+   * - into status_dirty through the NAND2, setup at SS
+     - +150.6 ps
+     - +19.6 ps
+   * - status_hold[16] into status[16] (crossing, one core period)
+     - +616.4 ps
+     - +559.8 ps
+   * - new scan links, hold at FF
+     - +23.3 ps
+     - +22.5 ps
+
+Sign-off's whole runs read the block's worst setup at +2.03 ps on both grades, the recovery's own
+margin, and its worst hold at +10.1 and +9.2 ps at FF, as before the ECO.
+
+A metal-only version
+~~~~~~~~~~~~~~~~~~~~
+
+The same change in metal only would have needed a spare-cell base laid down with revision 1, with the
+spares in the right places. By kit cell: five scan flops (SDFHx1) on the ungated leaf clocks of the
+block context and of the APB registers, since a metal change cannot add a sink to the tree cheaply, 28
+BUFx2 beside the registers that busy reads (in the port registers, the reference fill, the current
+buffer, the seeder, the block context, pass control and the result queue, one more from the repair on the 1.2 GHz grade), six AND4x1, one AND3x1, six
+OR2x2, two NAND4xp75, one NAND3xp33, one NAND2xp5, one XNOR2xp5, three NOR4xp75, two NOR2x1, two AO32x1,
+one AO21x2, one AND2x2 and five INVx1, most of them in the south-east corner. Two things of this ECO are
+not metal: the inverter removed from status_dirty's D pin, where a metal-only change keeps it and ORs the
+term after it (one more stage, which the 1.3 GHz grade's +19.6 ps would just cover), and the 4 and 18
+flavour swaps of the timing step, which change the threshold implants. Without them the 1.3 GHz grade
+would have kept a path at -0.05 ps, so a metal-only version needs a few ps of margin left by the
+recovery on the paths near the new wires.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+signoff/bme_compact_eco.toml and signoff/bme_fast_eco.toml take their grade's limits unchanged, run the
+patched bench at their grade's period, prove the ECO's netlist against the patched RTL and its own
+synthesis, and compare the result with the recovered database's DEF in a [frozen] table. Its figures
+from the record runs at 4ea5586:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Goal
+     - bme_compact_eco
+     - bme_fast_eco
+   * - cells_moved
+     - 0
+     - 0
+     - 0
+   * - cells_added
+     - at most 100
+     - 66
+     - 65
+   * - cells_removed
+     - at most 10
+     - 1
+     - 1
+   * - cells_resized (flavour swaps)
+     -
+     - 4
+     - 18
+   * - nets_rerouted
+     - at most 200
+     - 143
+     - 146
+
 Verification
 ------------
 

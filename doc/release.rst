@@ -1,6 +1,80 @@
 BME releases
 ============
 
+Release 1.4
+-----------
+
+Release 1.4 hands off revision 2 of the block in the compact outline: bme_compact_eco at 1.2 GHz and
+bme_fast_eco at 1.3 GHz, each a functional ECO on the released recovered database of its grade. Revision
+2 adds the IDLE flag in STATUS bit 16, which tells the chip's firmware that the core holds no work so
+that the chip can stop the block's clocks, and reads ID version 0x02 (0x424D0208). Nothing else that the
+ports show changes: the results, the block rate of 498 cycles, the handshakes and the other registers
+are those of revision 1, except that a block that starts right after IDLE changed can wait one handshake
+transfer longer for its snapshot (*BME interface*, section Revision 2). ``signoff run --release`` gave SIGNOFF PASS on
+bme_compact_eco and bme_fast_eco and on the six databases of 1.3, all at commit bc19f82 (run record
+*Revision 2: the functional ECO on both grades*), and the revision-1 databases still build unchanged.
+
+What changed:
+
+- *BME interface* specifies revision 2 beside revision 1: what counts as work, the status word and its
+  resend on every change of IDLE, the rule for a read of IDLE 0 and 1 within 250 ns, and each reset
+  alone. *BME integration notes* give the clock-stop sequence.
+- eco/rev2.patch changes the RTL (busy and busy_seen in the block context, a 17-bit status word,
+  status_stale on the APB side) and the testbench, which checks every STATUS read of every run as an
+  (IDLE, count) pair. make applies it to a copy in build/rev2. The revision-1 RTL, bench and scripts are
+  unchanged, and the six databases of 1.3 rebuild to DEFs equal byte for byte to those of a8f7652.
+- eco/rev2.tcl makes the change on either grade's recovered database as written netlist edits: 65
+  cells added, one inverter removed, no start cell moved, 143 and 146 nets rerouted, four new flops in the
+  scan chains, and a timing step on sign-off's extraction that swapped the flavour of 4 and 18 cells.
+- signoff/bme_compact_eco.toml and signoff/bme_fast_eco.toml hold the grade's limits, a [frozen] table,
+  the ECO's goals and two faults that the patched bench catches (run status).
+- The review of the revision-2 specification and plan found E1 to E9 (*BME design review*).
+- CI also runs the patched bench on the compact grade.
+
+.. list-table:: Revision 2 (release runs at bc19f82, est. where the SRAMs count)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target (limit)
+     - bme_compact_eco
+     - bme_fast_eco
+   * - Sign-off (SIGNOFF PASS)
+     - PASS
+     - PASS
+   * - Frozen: ports, pins, pin order, outline, placement (unchanged)
+     - 0 changes
+     - 0 changes
+   * - Goals: moved 0, added 100, removed 10, rerouted 200 (at most)
+     - 0, 66, 1, 143
+     - 0, 65, 1, 146
+   * - Setup at SS, hold at FF (no negative slack)
+     - +2.03 ps, +10.1 ps
+     - +2.03 ps, +9.2 ps
+   * - Worst new path, setup at SS and hold at FF
+     - +103.6 ps, +23.3 ps
+     - +19.6 ps, +22.5 ps
+   * - Drop (1.5% share)
+     - 1.31% (est.)
+     - 1.42% (est.)
+   * - RVT, SLVT of cells (35% at least, 28% at most)
+     - 79.4%, 3.6% of 79,548
+     - 74.2%, 6.0% of 81,265
+   * - Block rate (510 cycles at most)
+     - 498
+     - 498
+
+Known weaknesses and what was not done:
+
+- IDLE stays 0 while reference beats wait in the input queue, so senders that stop in mid-row keep the
+  clocks running; the clock-stop sequence stops them at the end of a row (review E5).
+- The first block after IDLE changed can wait up to about 50 ns longer for its snapshot than in revision
+  1 (review E4); the sustained block rate is unchanged.
+- The testbench cannot see when a dropped beat leaves its queue or when a reference beat is written. It
+  allows either IDLE value for 32 cycles after such a moment, an assumption of its own and not a figure
+  of the specification. In the runs no read depended on it.
+- A metal-only version of this change was not possible on these databases: they have no spare cells,
+  and the timing step's flavour swaps change the implant layers (plan, section Revision 2).
+
 Release 1.3
 -----------
 

@@ -411,7 +411,6 @@ records explain each run.
      - 0
      - 81,201
      - 16,517
-
    * - `grade_closure`_ release, all six databases
      - 2026-12-23
      - a8f7652
@@ -423,6 +422,39 @@ records explain each run.
      - 0
      - 79,208 / 79,483 / 81,201
      - 16,191 / 16,350 / 16,517
+   * - `rev2_eco`_ trial 1, bme_fast_eco (sign-off slack)
+     - 2026-12-23
+     - f47ecbb*
+     - ECO, sign-off slack
+     - -54.3
+     - -9,231
+     -
+     - 0
+     - 0
+     - 81,235
+     -
+   * - `rev2_eco`_ trial 4, bme_fast_eco (sign-off slack)
+     - 2026-12-23
+     - f47ecbb*
+     - ECO, sign-off slack
+     - -0.05
+     - -0.05
+     -
+     - 0
+     - 0
+     - 81,265
+     -
+   * - `rev2_eco`_ record runs, bme_compact_eco / bme_fast_eco
+     - 2026-12-23
+     - 4ea5586
+     - whole sign-off --record, SIGNOFF PASS on both
+     - +2.03 / +2.03
+     - 0
+     - +10.1 / +9.2
+     - 0
+     - 0
+     - 79,548 / 81,265
+     - 16,234 / 16,401 (sign-off cell and macro area)
 
 .. _place_first: place_first.rst
 .. _cts_sram_clocks: cts_sram_clocks.rst
@@ -440,3 +472,4 @@ records explain each run.
 .. _signoff_compact: signoff_compact.rst
 .. _bench_powerup: bench_powerup.rst
 .. _grade_closure: grade_closure.rst
+.. _rev2_eco: rev2_eco.rst

@@ -1460,11 +1460,11 @@ status registers and the APB registers. No start cell moved. The fill goes back 
 left after routing.
 
 The new flops take the leaf clock net of their sibling register (busy and busy_seen that of
-status_dirty), so each runs on the same ungated branch of its own clock, and the tree gains four sinks
+status_dirty), so each runs on the same ungated branch of its own clock, and the tree gains five sinks
 and no cell. Each new flop joins its domain's scan chain right after the nearest chain flop on the same
 leaf net, takes that flop's scan enable, and keeps any hold buffers of the link ahead of it. The chain
-order file build/bme_*_eco/scan_chains.txt is rewritten with the four flops in place: three in a core
-chain and status[16] in chain 15.
+order file build/bme_*_eco/scan_chains.txt is rewritten with the five flops in place: three in core
+chains and status[16] and status_stale in chain 15.
 
 Only the nets whose pins changed lose their wires. The global router routes them and the new nets with
 the flow's layer reserves and the M7 blockages in place, and the detailed router then routes them. The

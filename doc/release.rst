@@ -23,9 +23,11 @@ What changed:
   status_stale on the APB side) and the testbench, which checks every STATUS read of every run as an
   (IDLE, count) pair. make applies it to a copy in build/rev2. The revision-1 RTL, bench and scripts are
   unchanged, and the six databases of 1.3 rebuild to DEFs equal byte for byte to those of a8f7652.
-- eco/rev2.tcl makes the change on either grade's recovered database as written netlist edits: 65
-  cells added, one inverter removed, no start cell moved, 143 and 146 nets rerouted, four new flops in the
-  scan chains, and a timing step on sign-off's extraction that swapped the flavour of 4 and 18 cells.
+- eco/rev2.tcl makes the change on either grade's recovered database as written netlist edits: 66
+  cells added at 1.2 GHz (the 65 of the edit and one repair buffer) and 65 at 1.3 GHz, one inverter
+  removed, no start cell moved, 143 and 146 nets rerouted, five new flops (busy, busy_seen,
+  status_hold[16], status[16], status_stale) in the scan chains, and a timing step on sign-off's
+  extraction that swapped the flavour of 4 and 18 cells.
 - signoff/bme_compact_eco.toml and signoff/bme_fast_eco.toml hold the grade's limits, a [frozen] table,
   the ECO's goals and two faults that the patched bench catches (run status).
 - The review of the revision-2 specification and plan found E1 to E9 (*BME design review*).

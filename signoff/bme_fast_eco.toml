@@ -19,7 +19,7 @@ gds = "$build/final.gds"
 start = "$build/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["_113474_"]
-reason = "netlist, logic: revision 2 is a functional change; clock_tree: four new flops are sinks of existing leaf nets; base_layers: the new cells sit in free sites; layers: the nets whose pins changed are rerouted. The inverter that drove status_dirty's D pin is removed, because a NAND2 in its place takes the IDLE change without adding a stage to that path."
+reason = "netlist, logic: revision 2 is a functional change; clock_tree: five new flops (busy, busy_seen, status_hold[16], status[16], status_stale) are sinks of existing leaf nets; base_layers: the new cells sit in free sites; layers: the nets whose pins changed are rerouted. The inverter that drove status_dirty's D pin is removed, because a NAND2 in its place takes the IDLE change without adding a stage to that path."
 
 # Goals of the ECO
 [[goal]]

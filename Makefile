@@ -153,17 +153,21 @@ signoff_slack: $(BUILD_DIR)/final.def $(POWER_SOURCES) $(call DESIGN_JSON,$(BUIL
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --only slack,electrical,clocks -j 8 \
 		--out $(SIGNOFF_OUT)/$(DESIGN_NAME)_slack
 
-# The whole run on the closed and on the recovered block of each variant, then the project's own checks and
-# the hand-off views. Each part runs even if another failed (make -k), and the call fails if any did.
+# The whole run on the closed and on the recovered block of each variant and on the ECO, spare and metal
+# databases of the compact outline, then the project's own checks and the hand-off views. Each part runs even
+# if another failed (make -k), and the call fails if any did.
 # SIGNOFF_FLAGS takes --record or --release, which sign-off runs apart, and SIGNOFF_JOBS its job count.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff-closed signoff-recovery
 signoff:
-	$(MAKE) -k signoff-variant VARIANT=base; base=$$?; $(MAKE) -k signoff-variant VARIANT=compact; compact=$$?; \
-		$(MAKE) -k signoff-variant VARIANT=fast; fast=$$?; $(MAKE) -k signoff-eco-variant VARIANT=compact; \
-		compact_eco=$$?; $(MAKE) -k signoff-eco-variant VARIANT=fast && test $$base -eq 0 && test $$compact -eq 0 \
-		&& test $$fast -eq 0 && test $$compact_eco -eq 0
+	failed=0; \
+	for target in "signoff-variant VARIANT=base" "signoff-variant VARIANT=compact" "signoff-variant VARIANT=fast" \
+			"signoff-eco-variant VARIANT=compact" "signoff-eco-variant VARIANT=fast" \
+			"signoff-spare-variant VARIANT=compact" "signoff-spare-variant VARIANT=fast" \
+			"signoff-metal-variant VARIANT=compact" "signoff-metal-variant VARIANT=fast"; do \
+		$(MAKE) -k $$target || failed=1; \
+	done; test $$failed -eq 0
 
 signoff-variant: signoff-closed signoff-recovery check_floorplan equiv-final own-checks vt-report views
 
@@ -526,3 +530,150 @@ reset-x-eco: $(ECO_SRC)/patched $(ECO_DIR)/synth/bme.v $(ECO_DIR)/final.v $(VT_C
 eco_image: $(ECO_DIR)/final.def $(ECO_DIR)/start.def scripts/placement_image.py
 	$(PYTHON_EXE) scripts/placement_image.py --def $< --platform $(PLATFORM_DIR) --mark-from $(ECO_DIR)/start.def \
 		--image doc/placement_$(DESIGN_NAME)_eco.png --title "$(DESIGN_NAME)_eco: revision 2"
+
+# Spare-cell base
+# The tape-out base of revision 1 on the recovered block of each grade of the compact outline (VARIANT=compact
+# or fast): eco/spare.tcl adds spare groups in free sites and routes their tie nets.
+SPARE_DIR := build/$(DESIGN_NAME)_spare
+SPARE_FROM := $(RECOVERY_DIR)
+SPARE_CONFIG := signoff/$(DESIGN_NAME)_spare.toml
+SPARE_LOGS := $(SPARE_DIR)/logs
+SPARE_PARASITICS := $(SPARE_DIR)/signoff/parasitics
+
+.PHONY: spare spare-gds signoff-spare spare-checks signoff-spare-variant spare_image
+spare: $(SPARE_DIR)/final.def
+
+$(SPARE_DIR)/start.def: $(SPARE_FROM)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+SPARE_OUTPUTS := $(addprefix $(SPARE_DIR)/,route.odb final.def final.v)
+# Sign-off's extraction of the closed block times the guard, since the recovery and the guard keep its wires.
+$(SPARE_OUTPUTS) &: $(SPARE_FROM)/route.odb $(RECOVERY_PARASITICS)/SS.spef eco/spare.tcl $(FLOW_COMMON) \
+		constraints/func.sdc
+	@mkdir -p $(SPARE_LOGS)
+	SPARE_FROM=$(SPARE_FROM) SPARE_PARASITICS=$(RECOVERY_PARASITICS) BUILD_DIR=$(SPARE_DIR) \
+		$(LAYOUT) eco/spare.tcl > $(SPARE_LOGS)/spare.log 2>&1 \
+		|| { tail -20 $(SPARE_LOGS)/spare.log; exit 1; }
+	@grep -h '^spare: [0-9]' $(SPARE_LOGS)/spare.log
+
+# The chains are those of the closed block.
+$(SPARE_DIR)/scan_chains.txt: $(BUILD_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+spare-gds: $(SPARE_DIR)/final.gds
+$(SPARE_DIR)/final.gds: $(SPARE_DIR)/final.def flow/stream_gds.py
+	@mkdir -p $(SPARE_LOGS)
+	klayout -zz -r flow/stream_gds.py -rd def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) > $(SPARE_LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(SPARE_LOGS)/gds.log; exit 1; }
+
+# Sign-off's extraction of the spare base, for the clock report, the views and the metal ECO's record
+$(SPARE_PARASITICS)/SS.spef: $(SPARE_DIR)/final.def $(POWER_SOURCES) $(call DESIGN_JSON,$(SPARE_DIR))
+	@mkdir -p $(SPARE_LOGS)
+	signoff run $(SPARE_CONFIG) --only parasitics -j 4 --out $(SPARE_DIR)/signoff \
+		> $(SPARE_LOGS)/parasitics.log 2>&1 || { tail -20 $(SPARE_LOGS)/parasitics.log; exit 1; }
+	@for corner in SS FF TT; do test -s $(@D)/$$corner.spef || { echo "no $(@D)/$$corner.spef"; exit 1; }; done
+
+signoff-spare: $(SPARE_DIR)/final.gds $(SPARE_DIR)/start.def $(NETLIST) $(POWER_SOURCES) $(call DESIGN_JSON,$(SPARE_DIR))
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)_spare $(SIGNOFF_FLAGS)
+
+# Own checks on the spare base: the revision-1 netlist in the reset check, the chains of the closed block, the
+# Vt mix with and without the spares, the clock on sign-off's extraction, and the hand-off views
+SPARE_CHECK_VARIABLES = CHECKS_DIR=$(SPARE_DIR)/checks SCAN_LAYOUT=$(SPARE_DIR)/final.def \
+	SCAN_CHAINS=$(SPARE_DIR)/scan_chains.txt RECOVERY_LAYOUT=$(SPARE_DIR)/final.def CLOCK_LAYOUT=$(SPARE_DIR)/route.odb \
+	CLOCK_SPEF=$(SPARE_PARASITICS)/SS.spef VIEW_FROM=$(SPARE_DIR) VIEW_CHAINS=$(SPARE_DIR)/scan_chains.txt \
+	VIEW_SPEF_DIR=$(SPARE_PARASITICS) RESET_X_NETLIST=$(SPARE_DIR)/final.v
+spare-checks: $(SPARE_DIR)/final.gds $(SPARE_DIR)/scan_chains.txt $(SPARE_PARASITICS)/SS.spef
+	$(MAKE) -k reset-x-layout scan-shift vt-mix-recovery vt-mix-spares clock-report equiv-spare views \
+		$(SPARE_CHECK_VARIABLES)
+
+signoff-spare-variant: signoff-spare spare-checks
+
+# The Vt mix without the spares
+vt-mix-spares: $(RECOVERY_LAYOUT) scripts/vt_mix.tcl
+	$(call own_check,vt_mix_without_spares,$(VT_MIX_LINES),VT-MIX,VT_MIX_ARGS="-slvt_max $(VT_SLVT_MAX) -rvt_min $(VT_RVT_MIN) -exclude spare_* $(RECOVERY_LAYOUT)" openroad -no_init -exit scripts/vt_mix.tcl)
+
+# Four-state reset check of a routed netlist, scan chains stitched
+RESET_X_NETLIST ?= $(RECOVERY_DIR)/final.v
+reset-x-layout: $(RESET_X_NETLIST) $(VT_CELL_MODELS)
+	$(call own_check,reset_x_layout,RESET-X,RESET-X,$(SIM_GATE_LEVEL) reset_x_tb tests/reset_x_tb.sv $(RESET_X_NETLIST) $(GATE_MODELS) +design=netlist +stitched)
+
+# The spare base's netlist against the revision-1 RTL, guided by the stages of the revision-1 synthesis
+equiv-spare: $(SPARE_DIR)/final.v $(NETLIST)
+	$(EQUIV_CHECK) $(SPARE_DIR)/final.v $(SPARE_DIR)/equiv/run-final $(BUILD_DIR)/synth/stages $(RTL)
+
+spare_image: $(SPARE_DIR)/final.def scripts/placement_image.py
+	$(PYTHON_EXE) scripts/placement_image.py --def $< --platform $(PLATFORM_DIR) --spares \
+		--image doc/placement_$(DESIGN_NAME)_spare.png --title "$(DESIGN_NAME)_spare: spare cells"
+
+# Revision 2 in metal only
+# eco/rev2_metal.tcl makes the edits of eco/rev2.tcl on the spare base, from spares alone, with the patched
+# sources and their synthesis of the base-layer ECO.
+METAL_DIR := build/$(DESIGN_NAME)_metal
+METAL_CONFIG := signoff/$(DESIGN_NAME)_metal.toml
+METAL_LOGS := $(METAL_DIR)/logs
+METAL_PARASITICS := $(METAL_DIR)/signoff/parasitics
+
+.PHONY: metal metal-gds metal-report signoff-metal metal-checks signoff-metal-variant equiv-metal metal_image
+metal: $(METAL_DIR)/final.def
+
+$(METAL_DIR)/start.def: $(SPARE_DIR)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(METAL_DIR)/design.json: $(ECO_DIR)/design.json
+	@mkdir -p $(@D)
+	cp $< $@
+
+METAL_OUTPUTS := $(addprefix $(METAL_DIR)/,route.odb final.def final.v scan_chains.txt)
+$(METAL_OUTPUTS) &: $(SPARE_DIR)/route.odb $(SPARE_DIR)/scan_chains.txt eco/rev2_metal.tcl $(FLOW_COMMON) \
+		constraints/func.sdc
+	@mkdir -p $(METAL_LOGS)
+	ECO_FROM=$(SPARE_DIR) ECO_CHAINS=$(SPARE_DIR)/scan_chains.txt BUILD_DIR=$(METAL_DIR) ECO_STEP=edit \
+		$(LAYOUT) eco/rev2_metal.tcl > $(METAL_LOGS)/rev2_metal.log 2>&1 || { tail -20 $(METAL_LOGS)/rev2_metal.log; exit 1; }
+	@grep -h '^rev2: [0-9]' $(METAL_LOGS)/rev2_metal.log
+
+metal-gds: $(METAL_DIR)/final.gds
+$(METAL_DIR)/final.gds: $(METAL_DIR)/final.def flow/stream_gds.py
+	@mkdir -p $(METAL_LOGS)
+	klayout -zz -r flow/stream_gds.py -rd def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) > $(METAL_LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(METAL_LOGS)/gds.log; exit 1; }
+
+$(METAL_PARASITICS)/SS.spef: $(METAL_DIR)/final.def $(METAL_DIR)/design.json $(POWER_SOURCES)
+	@mkdir -p $(METAL_LOGS)
+	signoff run $(METAL_CONFIG) --only parasitics -j 4 --out $(METAL_DIR)/signoff \
+		> $(METAL_LOGS)/parasitics.log 2>&1 || { tail -20 $(METAL_LOGS)/parasitics.log; exit 1; }
+	@for corner in SS FF TT; do test -s $(@D)/$$corner.spef || { echo "no $(@D)/$$corner.spef"; exit 1; }; done
+
+# New paths and the worst paths on sign-off's extraction, in a session of its own
+metal-report: $(METAL_DIR)/reports/new_paths.rpt
+$(METAL_DIR)/reports/new_paths.rpt: $(METAL_DIR)/route.odb $(METAL_PARASITICS)/SS.spef
+	ECO_FROM=$(SPARE_DIR) ECO_CHAINS=$(SPARE_DIR)/scan_chains.txt BUILD_DIR=$(METAL_DIR) ECO_STEP=report \
+		ECO_PARASITICS=$(METAL_PARASITICS) $(LAYOUT) eco/rev2_metal.tcl > $(METAL_LOGS)/rev2_metal_report.log 2>&1 \
+		|| { tail -20 $(METAL_LOGS)/rev2_metal_report.log; exit 1; }
+	@grep -h '^worst slack' $(METAL_LOGS)/rev2_metal_report.log
+
+signoff-metal: $(METAL_DIR)/final.gds $(METAL_DIR)/start.def $(ECO_DIR)/synth/bme.v $(METAL_DIR)/design.json $(POWER_SOURCES)
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)_metal $(SIGNOFF_FLAGS)
+
+# The metal ECO's netlist against the patched RTL, guided by the stages of its own synthesis
+equiv-metal: $(METAL_DIR)/final.v $(ECO_DIR)/synth/bme.v
+	$(EQUIV_CHECK) $(METAL_DIR)/final.v $(METAL_DIR)/equiv/run-final $(ECO_DIR)/synth/stages $(ECO_RTL)
+
+METAL_CHECK_VARIABLES = CHECKS_DIR=$(METAL_DIR)/checks SCAN_LAYOUT=$(METAL_DIR)/final.def \
+	SCAN_CHAINS=$(METAL_DIR)/scan_chains.txt RECOVERY_LAYOUT=$(METAL_DIR)/final.def CLOCK_LAYOUT=$(METAL_DIR)/route.odb \
+	CLOCK_SPEF=$(METAL_PARASITICS)/SS.spef VIEW_FROM=$(METAL_DIR) VIEW_CHAINS=$(METAL_DIR)/scan_chains.txt \
+	VIEW_SPEF_DIR=$(METAL_PARASITICS) RESET_X_NETLIST=$(METAL_DIR)/final.v
+metal-checks: $(METAL_DIR)/final.gds $(METAL_PARASITICS)/SS.spef $(ECO_SRC)/patched $(ECO_DIR)/synth/bme.v
+	$(MAKE) -k reset-x-metal scan-shift vt-mix-recovery vt-mix-spares clock-report equiv-metal metal-report views \
+		$(METAL_CHECK_VARIABLES)
+
+reset-x-metal: $(ECO_SRC)/patched $(METAL_DIR)/final.v $(VT_CELL_MODELS)
+	$(call own_check,reset_x_metal_netlist,RESET-X,RESET-X,$(SIM_GATE_LEVEL) reset_x_tb tests/reset_x_tb.sv $(METAL_DIR)/final.v $(GATE_MODELS) +design=netlist +stitched)
+
+signoff-metal-variant: signoff-metal metal-checks
+
+metal_image: $(METAL_DIR)/final.def scripts/placement_image.py
+	$(PYTHON_EXE) scripts/placement_image.py --def $< --platform $(PLATFORM_DIR) --spares \
+		--image doc/placement_$(DESIGN_NAME)_metal.png --title "$(DESIGN_NAME)_metal: revision 2 on spares"

@@ -1,4 +1,5 @@
 # $PYTHON_EXE scripts/placement_image.py --def FINAL.def --platform PLATFORM_DIR --image OUT.png [--title TEXT] [--mark-from START.def]
+# [--spares]
 import argparse
 import collections
 import glob
@@ -34,6 +35,7 @@ parser.add_argument("--platform", required=True)
 parser.add_argument("--image", required=True)
 parser.add_argument("--title", default="")
 parser.add_argument("--mark-from", dest="start_def", default="")
+parser.add_argument("--spares", action="store_true", help="mark spare cells, and apart those that a change uses")
 args = parser.parse_args()
 start = time.time()
 
@@ -91,18 +93,27 @@ for name, master, x, y, orient in re.findall(
     elif start_masters and start_masters[name] != master:
         swapped.append(box)
 
+# A spare is used once it has a pin on a net other than its group's tie nets (spare_GROUP_lo_N).
 net_cells = []
+used_spares = set()
 collecting = False
 for line in text[text.index("\nNETS"):text.index("\nEND NETS")].splitlines():
     line = line.strip()
     if line.startswith("- "):
         net_cells.append([])
+        net_name = line.split()[1]
         collecting = True
     if collecting:
         head, plus, _ = line.partition("+")
-        net_cells[-1] += [cell for cell in re.findall(r"\( (\S+) \S+ \)", head) if cell in cells]
+        members = re.findall(r"\( (\S+) \S+ \)", head)
+        net_cells[-1] += [cell for cell in members if cell in cells]
+        if not net_name.startswith("spare_"):
+            used_spares.update(cell for cell in members if cell.startswith("spare_"))
         collecting = not plus and not line.endswith(";")
 del text
+spares = [name for name in cells if args.spares and name.startswith("spare_") and "_tie_" not in name]
+spare_boxes = [cells[name] for name in spares if name not in used_spares]
+used_boxes = [cells[name] for name in spares if name in used_spares]
 
 # Unit of every cell
 # Synthesis flattened the design, so only flops and a few named cells carry their unit in the name.
@@ -146,7 +157,9 @@ top.shapes(outline_layer).insert(die)
 mark = int(1.25 * units)
 added_layer = layout.layer(103, 0)
 swapped_layer = layout.layer(104, 0)
-for layer, boxes in ((added_layer, added), (swapped_layer, swapped)):
+spare_layer = layout.layer(105, 0)
+used_layer = layout.layer(106, 0)
+for layer, boxes in ((added_layer, added), (swapped_layer, swapped), (spare_layer, spare_boxes), (used_layer, used_boxes)):
     for box in boxes:
         centre = box.center()
         top.shapes(layer).insert(db.Box(centre.x - mark, centre.y - mark, centre.x + mark, centre.y + mark))
@@ -161,6 +174,9 @@ entries.append((macro_layer, f"SRAM macros ({len(macros)})"))
 if start_masters:
     entries.append((added_layer, f"cells added by the ECO ({len(added)})"))
     entries.append((swapped_layer, f"cells given another flavour ({len(swapped)})"))
+if args.spares:
+    entries.append((spare_layer, f"spare cells, unused ({len(spare_boxes)})"))
+    entries.append((used_layer, f"spare cells used ({len(used_boxes)})"))
 for index, (layer, label) in enumerate(entries):
     y = die.top - (index + 1) * row
     top.shapes(layer).insert(db.Box(legend_x, y, legend_x + 6 * row // 10, y + 6 * row // 10))
@@ -180,6 +196,8 @@ styles = [(layers[group], colour, 0) for group, colour in GROUPS.items()]
 styles += [(macro_layer, "#000000", 1), (outline_layer, "#000000", 1)]
 if start_masters:
     styles = [(added_layer, "#ff0000", 0), (swapped_layer, "#000000", 0)] + styles
+if args.spares:
+    styles = [(used_layer, "#ff0000", 0), (spare_layer, "#000000", 1)] + styles
 # Texts take text-color; the label layer is white because its own colour marks each text origin with a dot.
 styles.append((label_layer, "#ffffff", 1))
 for layer, colour, pattern in reversed(styles):

@@ -1,6 +1,7 @@
 # Threshold-voltage mix of a layout by cell count and area, held to the leakage limits.
-# openroad -no_init -exit scripts/vt_mix.tcl with VT_MIX_ARGS="-slvt_max PCT [-rvt_min PCT] LAYOUT" (a DEF, or
-# an .odb in the layout tool). A caller that has the design open may set argv and source this file instead.
+# openroad -no_init -exit scripts/vt_mix.tcl with VT_MIX_ARGS="-slvt_max PCT [-rvt_min PCT] [-exclude PATTERN]
+# LAYOUT" (a DEF, or an .odb in the layout tool). Instances whose names match an -exclude pattern, such as
+# unused spares, are counted apart. A caller that has the design open may set argv and source this file instead.
 source flow/settings.tcl
 
 proc fail_vt_mix {message} {
@@ -15,11 +16,16 @@ if {![llength $arguments] && [info exists ::env(VT_MIX_ARGS)]} { set arguments $
 set slvt_max ""
 set rvt_min ""
 set layout ""
+set excluded_patterns {}
 while {[llength $arguments]} {
     set arguments [lassign $arguments word]
     switch -- $word {
         -slvt_max { set arguments [lassign $arguments slvt_max] }
         -rvt_min { set arguments [lassign $arguments rvt_min] }
+        -exclude {
+            set arguments [lassign $arguments pattern]
+            lappend excluded_patterns $pattern
+        }
         default {
             if {[string match -* $word] || $layout ne ""} { fail_vt_mix "unknown argument '$word'" }
             set layout $word
@@ -58,6 +64,7 @@ foreach tag [dict keys $flavours] {
 }
 set physical 0
 set macros 0
+set excluded 0
 set unknown {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -67,6 +74,11 @@ foreach inst [$block getInsts] {
     }
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
         incr physical
+        continue
+    }
+    set name [$inst getName]
+    if {[llength [lmap pattern $excluded_patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
+        incr excluded
         continue
     }
     if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> tag]} {
@@ -85,6 +97,8 @@ if {$total == 0} { fail_vt_mix "$layout holds no standard cells" }
 
 # Report
 puts "Vt mix of $layout: $total cells, $macros macros, $physical fill, decap and tap cells left out"
+if {[llength $excluded_patterns]} { puts "Vt mix leaves out $excluded cells named $excluded_patterns" }
+if {[llength $excluded_patterns] && $excluded == 0} { fail_vt_mix "no cell matches $excluded_patterns" }
 puts [format "%-6s %8s %7s %11s %7s" flavour cells cells% area_um2 area%]
 foreach {tag name} $flavours {
     set count [dict get $counts $tag]

@@ -649,24 +649,13 @@ if {$step eq "edit"} {
     # Routing
     # Only the nets whose pins changed are routed: the tie nets, scan links and next-state nets that lost a pin
     # lose their wires, and the signals and leaf clock nets that a spare now reads keep theirs and gain a
-    # branch. The global router routes them within the flow's layer reserves and the M7 blockages, and the
-    # detailed router goes on from the wires that are left. The fill and every cell stay where they are.
+    # branch. The global router routes them below M6 within the flow's layer reserves, and the detailed router
+    # goes on from the wires that are left. The fill and every cell stay where they are.
     set touched_nets [lmap net $touched_nets { expr {[$net getITerms] eq {} && [$net getBTerms] eq {} ? [continue] : $net} }]
     foreach net $stripped_nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "rev2: [llength $stripped_nets] nets lost a pin and their wires"
-
-    # The nets routed anew keep twice the spacing on M2 to M5, so that they load the wires beside them less:
-    # a new wire at the least spacing took 0.6 fF and 3 ps from a fit path that the recovery left at 2 ps.
-    create_ndr -name eco_spacing -spacing {M2:M5 *2}
-    set spaced 0
-    foreach net $touched_nets {
-        if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL" || [$net getWire] ne "NULL"} continue
-        assign_ndr -ndr eco_spacing -net [$net getName]
-        incr spaced
-    }
-    puts "rev2: $spaced nets routed with twice the spacing"
     global_route -end_incremental
     lassign [split $signal_layers -] bottom_layer top_layer
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

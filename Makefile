@@ -540,7 +540,8 @@ SPARE_CONFIG := signoff/$(DESIGN_NAME)_spare.toml
 SPARE_LOGS := $(SPARE_DIR)/logs
 SPARE_PARASITICS := $(SPARE_DIR)/signoff/parasitics
 
-.PHONY: spare spare-gds signoff-spare spare-checks signoff-spare-variant spare_image
+.PHONY: spare spare-gds signoff-spare spare-checks signoff-spare-variant spare_image spare-report vt-mix-spares \
+	reset-x-layout equiv-spare
 spare: $(SPARE_DIR)/final.def
 
 $(SPARE_DIR)/start.def: $(SPARE_FROM)/final.def
@@ -585,10 +586,18 @@ SPARE_CHECK_VARIABLES = CHECKS_DIR=$(SPARE_DIR)/checks SCAN_LAYOUT=$(SPARE_DIR)/
 	CLOCK_SPEF=$(SPARE_PARASITICS)/SS.spef VIEW_FROM=$(SPARE_DIR) VIEW_CHAINS=$(SPARE_DIR)/scan_chains.txt \
 	VIEW_SPEF_DIR=$(SPARE_PARASITICS) RESET_X_NETLIST=$(SPARE_DIR)/final.v
 spare-checks: $(SPARE_DIR)/final.gds $(SPARE_DIR)/scan_chains.txt $(SPARE_PARASITICS)/SS.spef
-	$(MAKE) -k reset-x-layout scan-shift vt-mix-recovery vt-mix-spares clock-report equiv-spare views \
+	$(MAKE) -k reset-x-layout scan-shift vt-mix-recovery vt-mix-spares clock-report equiv-spare spare-report views \
 		$(SPARE_CHECK_VARIABLES)
 
 signoff-spare-variant: signoff-spare spare-checks
+
+# Spares by region and kind, against the recovered block's free sites; SPARE_REPORT_DEF names another layout
+SPARE_REPORT_DEF ?= $(SPARE_DIR)/final.def
+spare-report: $(SPARE_REPORT_DEF) $(SPARE_DIR)/start.def scripts/spare_report.py
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/spare_report.py --start $(SPARE_DIR)/start.def --def $(SPARE_REPORT_DEF) --platform $(PLATFORM_DIR) \
+		> $(CHECKS_DIR)/spare_report.txt
+	@cat $(CHECKS_DIR)/spare_report.txt
 
 # The Vt mix without the spares
 vt-mix-spares: $(RECOVERY_LAYOUT) scripts/vt_mix.tcl
@@ -666,8 +675,8 @@ METAL_CHECK_VARIABLES = CHECKS_DIR=$(METAL_DIR)/checks SCAN_LAYOUT=$(METAL_DIR)/
 	CLOCK_SPEF=$(METAL_PARASITICS)/SS.spef VIEW_FROM=$(METAL_DIR) VIEW_CHAINS=$(METAL_DIR)/scan_chains.txt \
 	VIEW_SPEF_DIR=$(METAL_PARASITICS) RESET_X_NETLIST=$(METAL_DIR)/final.v
 metal-checks: $(METAL_DIR)/final.gds $(METAL_PARASITICS)/SS.spef $(ECO_SRC)/patched $(ECO_DIR)/synth/bme.v
-	$(MAKE) -k reset-x-metal scan-shift vt-mix-recovery vt-mix-spares clock-report equiv-metal metal-report views \
-		$(METAL_CHECK_VARIABLES)
+	$(MAKE) -k reset-x-metal scan-shift vt-mix-recovery vt-mix-spares clock-report equiv-metal metal-report \
+		spare-report views $(METAL_CHECK_VARIABLES) SPARE_REPORT_DEF=$(METAL_DIR)/final.def
 
 reset-x-metal: $(ECO_SRC)/patched $(METAL_DIR)/final.v $(VT_CELL_MODELS)
 	$(call own_check,reset_x_metal_netlist,RESET-X,RESET-X,$(SIM_GATE_LEVEL) reset_x_tb tests/reset_x_tb.sv $(METAL_DIR)/final.v $(GATE_MODELS) +design=netlist +stitched)

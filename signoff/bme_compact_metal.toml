@@ -53,6 +53,13 @@ sdc = ["constraints/func.sdc", "constraints/sram_hold.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/sram_hold.sdc"]
 
+# Bit 16 of the status holding word is the spare that the metal ECO took for status_hold[16]
+# (build/bme_compact_metal/reports/spares_used.txt), so the shared entry, which names the register, misses it.
+[[crossing]]
+scheme = "qualified"
+from = ["spare_apb_sdfh_0"]
+reason = "status_hold[16] on a spare flop: bit 16 of the status holding word, loaded before the request rises and held while it is high; the APB side copies it only after the synchronized request"
+
 # Faults of revision 2 that the patched bench must catch. Each patch is a deliberate test fault on top of
 # eco/rev2.patch, in the patched copy of the RTL.
 [[fault]]

@@ -635,7 +635,7 @@ $(METAL_DIR)/design.json: $(ECO_DIR)/design.json
 	@mkdir -p $(@D)
 	cp $< $@
 
-METAL_OUTPUTS := $(addprefix $(METAL_DIR)/,route.odb final.def final.v scan_chains.txt)
+METAL_OUTPUTS := $(addprefix $(METAL_DIR)/,route.odb final.def final.v scan_chains.txt reports/spares_used.txt)
 $(METAL_OUTPUTS) &: $(SPARE_DIR)/route.odb $(SPARE_DIR)/scan_chains.txt eco/rev2_metal.tcl $(FLOW_COMMON) \
 		constraints/func.sdc
 	@mkdir -p $(METAL_LOGS)
@@ -666,9 +666,14 @@ $(METAL_DIR)/reports/new_paths.rpt: $(METAL_DIR)/route.odb $(METAL_PARASITICS)/S
 signoff-metal: $(METAL_DIR)/final.gds $(METAL_DIR)/start.def $(ECO_DIR)/synth/bme.v $(METAL_DIR)/design.json $(POWER_SOURCES)
 	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)_metal $(SIGNOFF_FLAGS)
 
-# The metal ECO's netlist against the patched RTL, guided by the stages of its own synthesis
-equiv-metal: $(METAL_DIR)/final.v $(ECO_DIR)/synth/bme.v
-	$(EQUIV_CHECK) $(METAL_DIR)/final.v $(METAL_DIR)/equiv/run-final $(ECO_DIR)/synth/stages $(ECO_RTL)
+# The metal ECO's netlist against the patched RTL, guided by the stages of its own synthesis. The proof pairs
+# registers by name, so its copy of the netlist gives the used spare flops their registers' names.
+$(METAL_DIR)/equiv/named.v: $(METAL_DIR)/final.v $(METAL_DIR)/reports/spares_used.txt scripts/rename_spares.py
+	@mkdir -p $(@D)
+	python3 scripts/rename_spares.py $(METAL_DIR)/reports/spares_used.txt $< $@
+
+equiv-metal: $(METAL_DIR)/equiv/named.v $(ECO_DIR)/synth/bme.v
+	$(EQUIV_CHECK) $(METAL_DIR)/equiv/named.v $(METAL_DIR)/equiv/run-final $(ECO_DIR)/synth/stages $(ECO_RTL)
 
 METAL_CHECK_VARIABLES = CHECKS_DIR=$(METAL_DIR)/checks SCAN_LAYOUT=$(METAL_DIR)/final.def \
 	SCAN_CHAINS=$(METAL_DIR)/scan_chains.txt RECOVERY_LAYOUT=$(METAL_DIR)/final.def CLOCK_LAYOUT=$(METAL_DIR)/route.odb \

@@ -1569,6 +1569,204 @@ from the record runs at 4ea5586:
      - 143
      - 146
 
+Spare cells
+-----------
+
+The released block has no spare cells, so any late change, even one gate, needs new base masks. For
+tape-out, both grades of the compact outline get a spare-cell base: the released recovered database
+(bme_compact_recovery at 833 ps, bme_fast_recovery at 769 ps) with groups of unused cells in free sites
+and a larger setup margin. It is revision 1 in function and becomes the tape-out base of revision 1
+(bme_compact_spare and bme_fast_spare). A later change then takes its gates from the spares and costs
+only metal and via masks.
+
+The mix
+~~~~~~~
+
+Every group holds the same mix of RVT cells. We sized it from what revision 2 needed (*Revision 2*,
+section A metal-only version) and from what small control changes usually need: a register or two, a
+few gates of each kind to build an enable or a decode, inverters, and buffers to tap a signal without
+loading it.
+
+================  =========  ===========================================================
+Kit cell          Per group  Use
+================  =========  ===========================================================
+SDFHx1            2          register, with scan pins, on either clock
+BUFx2             6          tap beside a register that new logic reads
+INVx1             2          polarity, or a tap of the inverse
+NAND2x1           1
+NAND3x1           1
+NAND4xp75         1          the largest NAND4
+NOR2x1            1
+NOR3x1            1
+NOR4xp75          1          the largest NOR4
+AND2x2            1
+AND3x1            1
+AND4x1            1
+OR2x2             2
+OR3x1             1
+OR4x1             1
+AO21x1            1
+AO22x1            1          with an INVx1, a two-input multiplexer (the kit has no MUX2)
+AO32x1            1
+OA21x2            1
+OA22x2            1
+XOR2x1            1
+XNOR2x1           1
+TIELOx1           2          each ties half of the group's inputs
+================  =========  ===========================================================
+
+That is 30 spares and 2 tie cells, 3.82 um2, in a group. Every input of a group, the flops' D, SI, SE
+and CLK included, is tied low by one of the group's two tie cells, and every output is left open. No
+spare drives a net, and no group shares a tie cell with another, so a metal edit that takes a pin off a
+tie net changes only that net. Names say where a spare is: spare_GROUP_KIND_N, such as
+spare_r2c4_nand2_0 or spare_apb_sdfh_1, and the tie cells spare_GROUP_tie_N on nets spare_GROUP_lo_N.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+A spare flop's CLK stays tied low until the flop is used. The metal change that uses it moves CLK to the
+ungated leaf net of the register that it sits beside in function (finding E2 of revision 2), in
+whichever domain that is. Tied, a spare flop serves core_clk and apb_clk alike, adds no sink, load or
+power to either tree, and leaves the released tree and its skew as they are. Hanging the spares on leaf
+nets now would fix each one's domain and branch, add 48 sinks to the tree, and still need a wire to
+the right leaf later if the nearest spare sat on another branch. The timer sees a tied flop as an
+unclocked register with nothing to time, and the frozen check of the spare base lists the spare flops
+under except for logic and clock_tree, since it counts each as an added register and sink.
+
+The spares stay out of the scan chains. Their SI and SE are tied low and their clock does not toggle,
+so in shift mode they hold and nothing reads them. A used spare joins its domain's chain through its
+own SI, SE and QN in the metal change, which rewrites the chain order file.
+
+In the four-state reset check the spare flops start unknown and stay so, since their clock never
+rises. Their QN pins are open, so no control output sees them. Equivalence sees them as registers that
+drive nothing.
+
+Where the groups go
+~~~~~~~~~~~~~~~~~~~
+
+Fifteen groups stand on a regular grid of 5 columns by 3 rows over the core, at x = 18, 54, 90, 126 and
+162 um and y = 20, 60 and 100 um, so that every point of the core lies within 18 um in x and 20 um in y
+(38 um of Manhattan wire) of a group. Nine more stand at the control units, each at the median position
+of the unit's control registers in the released database:
+
+=========  =====================================================  ========================
+Group      Registers                                              Unit
+=========  =====================================================  ========================
+apb        u_apb_regs status                                      APB registers
+status     u_block_ctx status_hold, status_dirty                  status handshake
+context    u_block_ctx opened, handshake                          block context
+pass       u_pass_ctrl (all)                                      pass control
+seeder     u_seeder.u_stream_in count, port_valid, port_ready     seed port
+ref        u_ref_fill.u_stream_in count, port_valid, port_ready;  reference port and fill
+           u_ref_fill wr_en
+cur        u_cur_buf.u_stream_in count, port_valid, port_ready    current port
+rows       u_cur_buf row, half_full                               current buffer
+result     u_result res_valid, tail_valid                         result queue
+=========  =====================================================  ========================
+
+A port's data registers are left out of its point: they outnumber its control registers by far and
+sit along the west edge, while a late change reads the counts and handshakes. A tap must sit beside the
+register that it reads, because its wire loads that register's paths, so the six buffers and two
+inverters of a unit's group do not stay at the group's point. They stand beside the unit's registers,
+spread over them, each next one beside the register farthest from those already taken. The apb and
+status groups both land in the south-east corner, which with the grid group there holds three groups
+(six flops).
+
+24 groups make 768 cells: 0.97% of the 79,500 cells of bme_compact_recovery and 0.95% of the 81,218 of
+bme_fast_recovery, and 92 um2, 2.2% of the 4,251 um2 that the fill holds at 1.2 GHz. The free sites are
+not spread evenly: in the logic field east of the SRAM band about 20% of each 15 um tile is fill, in
+the band's channels 6 to 16%, and under the SRAMs none. A group needs 3.8 um2, which fits within about
+5 um of its point in the field and within 15 um in the channels. The script reports how far the placer
+moved each group's cells from their points.
+
+Setup margin for metal changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recovery left 2 ps of setup on about 1,000 paths of each grade. A metal change cannot give a cell
+another flavour, and its wires and loads take a few ps from the paths beside them: the first metal
+layouts lost 4.8 ps on a fit path through 0.6 fF of coupling from a new wire, and 29 ps on the paths of
+a register whose tap stood 22 um away. So the spare base first restores a guard of 8 ps, by the
+recovery's rule in reverse: along each path below the guard, from its end back, a logic cell goes to
+the next faster flavour of its footprint where the path gains and the cell's hold slack stays at the
+flow's margin. A swap keeps every wire, so sign-off's extraction of the closed block times it. The
+guard gives up some of the recovery's leakage, and the Vt report and the record give the cost.
+
+Adding them
+~~~~~~~~~~~
+
+eco/spare.tcl, the same script for both grades, makes the spare base from the recovered routed
+database. After the guard, it takes the fill out, locks every start cell, sets each spare at its point
+and lets the detailed placer move the spares alone onto the nearest free sites, then puts the fill
+back into the gaps. The tie nets are the only new nets, and the router routes them alone within the
+flow's layers and the M7 blockages. It may move a few neighbouring wires to make room.
+
+Sign-off (signoff/bme_compact_spare.toml and bme_fast_spare.toml) runs the revision-1 bench at the
+grade's period, proves the netlist against the revision-1 RTL and its synthesis, and compares the
+spare base with the recovered DEF: ports, pins, pin order, outline, placement, logic and the clock tree
+stay, with the spare flops excepted. The goals are cells_moved 0, cells_removed 0 and cells_added at
+most 1,000.
+
+The spares count in the Vt mix as RVT cells, which lifts RVT by 768 (1 - r) / (N + 768), about 0.2 points
+at r = 75%, so the Vt report gives the mix with and without them, and both must meet the limits. Their
+leakage and that of the guard are recorded at TT before and after.
+
+Revision 2 in metal only
+------------------------
+
+Revision 2 is made again on each spare base, with exactly the function of release 1.4: eco/rev2.patch,
+its bench and its two faults unchanged, ID 0x424D0208. The script eco/rev2_metal.tcl makes the edits
+of eco/rev2.tcl in the same order, but takes every cell from the spares and adds, removes, resizes and
+moves none. The results are bme_compact_metal and bme_fast_metal.
+
+Mapping the edits
+~~~~~~~~~~~~~~~~~
+
+Each cell of the edit is first made as an unplaced stand-in, exactly as 1.4 made it. Each stand-in then
+becomes the nearest unused spare of the same function, with the drive that the mix has, and is
+deleted. A flop goes to the spare nearest its sibling register, a tap to the spare buffer nearest the
+register it reads, and every other gate to the spare nearest the mean position of the cells on its
+nets (start cells and spares already taken), in the order of the edit. Moving a pin is a metal change:
+the spare's input leaves its tie net and joins the signal, and its output joins a new net.
+
+Two edits of 1.4 were not metal. 1.4 removed the inverter that drove status_dirty's D pin and put a
+NAND2 in its place. Here the inverter stays in use: the inverse of the new term is ANDed into the input
+of the AND-OR gate ahead of it that is a factor of its product and has the most slack (C1 of an OA331,
+fed by the core reset's synchronizer), since NOT(X AND F) OR t = NOT(X AND (F AND NOT t)). The D pin's
+path then keeps its cells and wires; a spare NAND2 in the inverter's place had missed by 18 ps at 1.3
+GHz. The flavour swaps of 1.4's timing step are not done; the spare base's guard stands in for them.
+
+A used spare flop takes the ungated leaf net of its sibling register (busy and busy_seen that of
+status_dirty, each bit 16 that of its bit 15, status_stale that of status[15]) and joins that domain's
+chain after the nearest chain flop on the same leaf, as in 1.4, with that flop's scan enable.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+Only the nets whose pins changed are routed. Nets that lose a pin (the tie nets, the scan links, the
+factor input's net) lose their wires, since a wire left on a pin that moved would short it to its new
+net. Nets that only gain a pin (the signals that a tap reads, the leaf clock nets) keep their wires and
+gain a branch. New wires are guided below M6, and the detailed router routes these nets alone, but it
+may move neighbouring wires to make way, on any layer. The masks of the spin are the metal and via
+layers whose shapes differ from the spare base, and the frozen check compares every one of them, so
+the record names each.
+
+Sign-off (signoff/bme_compact_metal.toml and bme_fast_metal.toml) runs the patched bench at the
+grade's period, holds the two faults of 1.4, proves the netlist against the patched RTL and its
+synthesis, and compares the result with the spare base's DEF: ports, pins, pin order, outline,
+placement and base layers stay, and so does every metal and via layer that the change does not need.
+The goals are cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted at most
+300.
+
+Hazards
+~~~~~~~
+
+A spare is never as close as a placed cell. The taps load their registers' outputs with the wire to
+the spare, gates sit a few um farther from their nets than in 1.4, and every rerouted net adds coupling
+beside it. The guard of the spare base and the taps beside the control registers cover this; sign-off
+times every path of both metal databases, and the metal script reports the new paths on sign-off's
+extraction.
+
+
 Verification
 ------------
 

@@ -455,6 +455,72 @@ records explain each run.
      - 0
      - 79,548 / 81,265
      - 16,234 / 16,401 (sign-off cell and macro area)
+   * - `spare_metal`_ trial 1, bme_compact_metal (sign-off slack)
+     - 2026-12-23
+     - f833e52*
+     - metal ECO, sign-off slack
+     - -3.6
+     - -7.0
+     - +10.1
+     - 0
+     - 0
+     - 80,289
+     -
+   * - `spare_metal`_ trial 2, bme_fast_metal (sign-off slack)
+     - 2026-12-23
+     - f833e52*
+     - metal ECO, sign-off slack
+     - -29.0
+     - -2,264
+     -
+     - 0
+     - 0
+     - 81,891
+     -
+   * - `spare_metal`_ trial 3, bme_compact_metal / bme_fast_metal (sign-off slack)
+     - 2026-12-23
+     - f833e52*
+     - metal ECO, sign-off slack
+     - -2.3 / -17.8
+     - -3.7 / -21.8
+     - +10.1 / +9.3
+     - 0
+     - 0
+     - 80,251 / 81,969
+     -
+   * - `spare_metal`_ trial 5, with the guard and the spacing rule (sign-off slack)
+     - 2026-12-23
+     - f8829b4*
+     - metal ECO, sign-off slack
+     - +2.77 / +1.68
+     - 0
+     - +10.1 / +9.3
+     - 0
+     - 0
+     - 80,251 / 81,969
+     -
+   * - `spare_metal`_ record runs, bme_compact_spare / bme_fast_spare
+     - 2026-12-23
+     - 11f9036
+     - whole sign-off --record, SIGNOFF PASS on both
+     - +5.00 / +2.64
+     - 0
+     - +10.1 / +9.3
+     - 0
+     - 0
+     - 80,251 / 81,969
+     - 11,590 / 11,757 (sign-off cell area)
+   * - `spare_metal`_ record runs, bme_compact_metal / bme_fast_metal
+     - 2026-12-23
+     - 11f9036
+     - whole sign-off --record, FAIL on crossings only (listed since)
+     - +4.94 / +1.90
+     - 0
+     - +10.1 / +9.3
+     - 0
+     - 0
+     - 80,251 / 81,969
+     - 11,590 / 11,757 (sign-off cell area)
 
 .. _place_first: place_first.rst
 .. _cts_sram_clocks: cts_sram_clocks.rst
@@ -473,3 +539,4 @@ records explain each run.
 .. _bench_powerup: bench_powerup.rst
 .. _grade_closure: grade_closure.rst
 .. _rev2_eco: rev2_eco.rst
+.. _spare_metal: spare_metal.rst

@@ -552,3 +552,112 @@ written from the specification, found E3 again on the RTL before it was fixed.
        copy in the polarity of the pin it replaces; the plan states it.
      - equivalence of the ECO's netlist with the patched RTL and its synthesis
      - passed: sign-off equiv and rtl, and the own proof, on both ECO databases
+
+Review of the spare cells and revision 2 in metal only
+------------------------------------------------------
+
+Before the scripts were written, the plan's sections *Spare cells* and *Revision 2 in metal only* went to
+a reviewer who had no part in them and got only the requirements and those two sections. The reviewer
+recomputed the sections' figures with the kit's Liberty and LEF and small timer cases, and found M1 to
+M11. The plan was then amended, and the first layouts confirmed M1, M2, M4 and M11 with sign-off's
+timing before the fixes below went in (run record *Spare-cell base and revision 2 in metal only*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 26 17 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - A tap 20 to 33 um from the register it reads adds 4 to 6 fF to that register's output, 19 to 43 ps
+       on every path from it, where the recovery left 2 ps and a metal change cannot swap flavours.
+     - high
+     - The buffers and inverters of each control unit's group stand beside the unit's control
+       registers, spread over them, and the spare base restores an 8 ps setup guard by flavour swaps
+       before the spares go in. The first layout had a tap 22 um from u_cur_buf.half_full[0] and missed
+       by 29 ps at 1.3 GHz.
+     - sign-off slack on bme_compact_metal and bme_fast_metal
+     - passed: setup +4.94 and +1.90 ps at SS on the metal databases; 24 of the 28 taps on either
+       grade lie within 6 um of their register, the farthest 16.4 and 15.4 um, on paths that the
+       guard covers
+   * - M2
+     - busy's gate tree and status_dirty's path at 769 ps: gates on spares far from their nets' centres
+       eat the 19.6 ps that 1.4 had.
+     - high
+     - The status_dirty term no longer replaces the inverter on the D path: its inverse is ANDed into
+       the slackest factor input of the AND-OR gate ahead of the inverter (C1 of OA331, 382 ps of
+       slack), so the critical path keeps its cells and wires. A spare NAND2 in the inverter's place
+       had missed by 18 ps.
+     - sign-off slack on bme_fast_metal; new paths report of the metal ECO
+     - passed: new paths +103.2 and +34.7 ps at SS; status_dirty's D path unchanged
+   * - M3
+     - A spare flop far from its sibling loads the sibling's leaf clock net, delaying every sink on it,
+       and the nearest-sibling rule spills one flop out of the two south-east groups.
+     - medium
+     - Three groups (six flops) stand in the south-east corner; leaf nets that gain a sink keep their
+       wires and gain a branch. Every sink of a changed leaf is timed by sign-off at SS and FF.
+     - sign-off slack and clocks; clock report on sign-off's extraction
+     - passed: core_clk skew at SS 34.4 and 31.0 ps, as before; apb_clk 9.3 and 10.9 ps against 6.2 and 6.7; sign-off clocks, slack and hold pass
+   * - M4
+     - Nets routed anew change M6 and M7 where they had wires there, and a frozen layer list written
+       after the fact cannot fail.
+     - medium
+     - Nets that only gain a pin keep their wires, new wires are guided below M6, and the layer list
+       of the frozen check is the full one, so the record names every mask that changed.
+     - sign-off frozen on the metal databases
+     - open in part: every layer from M1 to M7 still changes (the router moved neighbouring wires on all of them, and busy's long nets took M6 and M7); the record lists the changes by layer
+   * - M5
+     - 768 RVT spares lift the RVT share by about 0.6 points, which could hide a base below 35%.
+     - medium
+     - The Vt report gives the mix with and without spares, and both are held to the limits.
+     - own Vt checks on the spare and metal databases
+     - passed: RVT 78.68% and 73.40% without spares, 78.88% and 73.65% with them; SLVT at most 6.79%
+   * - M6
+     - The plan's tap distance (about 20 um) and the free-site share did not hold as stated.
+     - low
+     - Distances restated from the grid (38 um of wire at most to a grid group). The free-site share
+       is measured on the released database (4,251 um2 of fill at 1.2 GHz), not estimated from the SRAM
+       outlines, which the review had taken from another macro.
+     - the plan; spares report of eco/spare.tcl
+     - fixed in the plan
+   * - M7
+     - 806 spares are 1.01% of the 1.2 GHz grade's cells, and a goal of 1,000 cells would not catch it.
+     - low
+     - 24 groups of 32 cells, 768 cells (0.97% and 0.95%).
+     - sign-off goals (cells_added)
+     - passed: 768 cells added on both grades
+   * - M8
+     - Tied spare flops are unclocked registers.
+     - low
+     - Stated in the plan. Sign-off's timing and clock checks pass with them, and the frozen check lists
+       them under except for logic and clock_tree.
+     - sign-off slack, clocks, frozen on the spare databases
+     - passed: sign-off slack, clocks and frozen on both spare databases
+   * - M9
+     - Taking all fill out and back could count as removed or moved cells.
+     - low
+     - None needed: the frozen check leaves fill out of placement, and base_layers is not kept for the
+       spare base, whose fill is laid again.
+     - sign-off frozen and goals (cells_removed, cells_moved 0)
+     - passed: cells_removed 0 and cells_moved 0 on both spare databases
+   * - M10
+     - Used spares keep their spare names, so anything written for 1.4's register names would match
+       nothing.
+     - low
+     - Used spares keep their names; the chain order file is written by the metal script, and no
+       constraint names the new registers. Equivalence matches registers by function.
+     - sign-off equiv and rtl; own scan shift and equivalence
+     - passed after a fix: the shared crossing entry missed bit 16 on its spare flop, and each metal
+       configuration now lists it; the own proof needed the registers' names in its copy
+       (scripts/rename_spares.py)
+   * - M11
+     - New tie wires and ECO wires add coupling to neighbours with 2 ps of slack.
+     - low
+     - The 8 ps guard of M1 covers it. A first metal layout lost 4.8 ps on a fit path through 0.6 fF of
+       coupling from a new wire.
+     - sign-off slack on all four databases
+     - passed: setup +5.00 and +2.64 ps on the spare databases, +4.94 and +1.90 ps on the metal ones

@@ -524,3 +524,24 @@ transfer moves without a clock edge, so the senders and the APB master must offe
 clocks run again. When the clocks restart, the block goes on where it stopped, and the first block after
 the restart can wait up to one handshake transfer (about 50 ns) longer for its snapshot than in
 revision 1, because the core sends a status word as IDLE falls.
+
+Spare cells and metal changes
+-----------------------------
+
+The tape-out base of revision 1 for the compact outline is the spare base of each grade,
+bme_compact_spare at 1.2 GHz and bme_fast_spare at 1.3 GHz (``make spare spare-gds VARIANT=compact`` or
+``VARIANT=fast``, and ``make spare-checks`` for the own checks and the views). Its die, pins and their
+order, power grid, M7 reservation, feed points and placed cells are those of the recovered database,
+with 720 spare cells and 48 tie cells in free sites. Cells on paths within 8 ps of their limit took a
+faster flavour, so timing, leakage and the Liberty views differ slightly from the recovered database,
+and the netlist holds the spares. The spares have every input tied low and every output open, and their
+flops sit in no scan chain; a netlist simulation or an equivalence check at the chip level sees them as
+logic that drives nothing.
+
+A later change to the block can then be made in the metal and via layers alone, as revision 2 was
+(bme_compact_metal and bme_fast_metal, ``make metal metal-gds`` and ``make metal-checks``). Such a
+change keeps the block's cells, its base layers and its pins, so the chip's
+base masks stand. It changes the block's metal and via layers from M1 to M7, and with them the chip's
+masks of those layers. Used spares keep their names: in revision 2, busy, busy_seen, both bit 16
+registers and status_stale are spare flops, listed with their registers in the metal build's
+reports/spares_used.txt, and the scan chain order in the views names them as they are.

@@ -575,6 +575,35 @@ has 257 ps of core_clk insertion at SS, 15.1 ps of skew, 7.4 ps of skew at the p
 28.4 ps of clock slew (sign-off clock check on the routed layout); scripts/clock_report.tcl gives the
 figures of each clock at SS and FF.
 
+The skew of the handed-off databases of the compact outline, on sign-off's extraction of each
+(make clock-report with CLOCK_SPEF set to that extraction, run on this checkout; the recovered and the
+ECO databases keep the wires that were extracted):
+
+==========================  ===========  ============  ===========  ==================
+Database                    core_clk SS  core_clk FF   apb_clk SS   worst timed pair,
+                            skew (ps)    skew (ps)     skew (ps)    core_clk SS (ps)
+==========================  ===========  ============  ===========  ==================
+bme_compact_recovery        34.4         18.2          6.2          150.2
+bme_compact_eco             34.3         18.1          6.4          150.2
+bme_compact_spare           34.5         18.2          6.2          150.2
+bme_compact_metal           34.4         18.2          9.3          150.2
+bme_fast_recovery           31.1         20.6          6.7          149.3
+bme_fast_eco                31.1         20.6          6.7          149.3
+bme_fast_spare              31.1         20.6          6.7          149.3
+bme_fast_metal              31.0         20.7          10.9         149.4
+==========================  ===========  ============  ===========  ==================
+
+Skew here is the spread of the registers' clock arrivals. Against the 25 ps target, core_clk reads 34.4
+and 31.1 ps on sign-off's extraction already in revision 1; the 26.0 ps that *BME release notes* gave for
+1.3 was the same tree on placement wires, which the tree builder and the target assume. The sinks that
+revision 2 added, in 1.4 beside their siblings and here on spare flops up to 30 um away, move core_clk
+by at most 0.1 ps. apb_clk's spread grows from 6.2 and 6.7 ps to 9.3 and 10.9 ps with the two APB
+flops on spares, still well inside that clock's 10 ns. The skew that counts is that between the
+launching and capturing clock pins of a timed path, and the worst such pair on core_clk is a register
+against a clock gate's own clock pin (u_window1's gate, near the root), whose enable check sees about
+150 ps; sign-off times that check, and every path between two registers, with the real arrivals, and
+both pass. The register-to-register pairs are bounded by the 34 ps spread above.
+
 Clock gates are the kit's ICG cells behind bme_clock_gate, with the test enable on scan_en, which
 keeps them open throughout a shift. Their enables travel with the data.
 
@@ -1675,9 +1704,9 @@ status groups both land in the south-east corner, which with the grid group ther
 24 groups make 768 cells: 0.97% of the 79,500 cells of bme_compact_recovery and 0.95% of the 81,218 of
 bme_fast_recovery, and 92 um2, 2.2% of the 4,251 um2 that the fill holds at 1.2 GHz. The free sites are
 not spread evenly: in the logic field east of the SRAM band about 20% of each 15 um tile is fill, in
-the band's channels 6 to 16%, and under the SRAMs none. A group needs 3.8 um2, which fits within about
-5 um of its point in the field and within 15 um in the channels. The script reports how far the placer
-moved each group's cells from their points.
+the band's channels 6 to 16%, and under the SRAMs none. A group needs 3.8 um2. In the field the placer
+put every cell within 7 um of its point; where a grid point falls on or beside an SRAM (r2c1 and r3c1 at
+x = 18 um) the cells went up to 23 um away to the nearest channel (build/bme_*_spare/reports/spares.txt).
 
 Setup margin for metal changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,118 @@
 BME releases
 ============
 
+Release 1.5
+-----------
+
+Release 1.5 gives both grades of the compact outline a spare-cell base, which is the tape-out base of
+revision 1: bme_compact_spare at 1.2 GHz and bme_fast_spare at 1.3 GHz. Each is its grade's released
+recovered database with 720 RVT spares and 48 tie cells in 24 groups, and an 8 ps setup guard for metal
+changes. It proves the base by making revision 2 again on it in metal only, with 1.4's patch, bench
+and faults: bme_compact_metal and bme_fast_metal use 65 spares each and add, remove, resize and move no
+cell. ``signoff run --release`` gave SIGNOFF PASS on these four and on bme_compact_eco and bme_fast_eco,
+all at commit 6c6ada4 (run record *Spare-cell base and revision 2 in metal only*); the release runs of
+the six revision-1 databases at the same commit were still running when this was written. The eight databases of
+1.4 rebuilt in this checkout to routed DEFs equal byte for byte to those of bc19f82, and the 1.4
+databases stay available.
+
+What changed:
+
+- eco/spare.tcl makes the spare base: the guard (flavour swaps on paths below 8 ps, 1,069 and 1,248
+  cells), then 15 groups on a 5 by 3 grid and 9 at the control units, each of 2 SDFHx1, 6 BUFx2,
+  2 INVx1, one each of NAND2 to NAND4, NOR2 to NOR4, AND2 to AND4, OR3, OR4, AO21, AO22, AO32, OA21,
+  OA22, XOR2 and XNOR2, two OR2 and two TIELOx1. Every spare input is tied low (spare flops' clocks
+  too) and every output is open. A unit group's buffers and inverters stand beside the unit's control
+  registers. Only the tie nets are new wires. signoff/bme_compact_spare.toml and bme_fast_spare.toml
+  run the revision-1 bench and keep ports, pins, outline, placement, logic and the clock tree (spare
+  flops excepted).
+- eco/rev2_metal.tcl maps every edit of 1.4 onto the nearest spare of its function, moves spare pins off
+  their ties, hangs each used spare flop on its sibling's leaf clock net and stitches it into the
+  domain's chain. status_dirty's new term enters the AND-OR gate ahead of the D pin's inverter, which
+  stays in use. signoff/bme_compact_metal.toml and bme_fast_metal.toml run the patched bench, hold the
+  two faults and keep base layers and placement.
+- The review of the two new plan sections found M1 to M11 (*BME design review*).
+- make spare, metal, signoff-spare, signoff-metal, spare-checks, metal-checks, spare-report and the
+  pictures doc/placement_bme_*_spare.png and doc/placement_bme_*_metal.png; make signoff includes the
+  four new databases.
+
+.. list-table:: Spare bases and revision 2 in metal only (release runs at 6c6ada4, est. where the SRAMs count)
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Target (limit)
+     - bme_compact_spare
+     - bme_fast_spare
+     - bme_compact_metal
+     - bme_fast_metal
+   * - Sign-off (SIGNOFF PASS)
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - Goals: moved, removed, added (0, 0, at most 1,000)
+     - 0, 0, 768
+     - 0, 0, 768
+     -
+     -
+   * - Goals: added, removed, resized, moved (0), rerouted (at most 300)
+     -
+     -
+     - 0, 0, 0, 0, 160
+     - 0, 0, 0, 0, 174
+   * - Setup at SS, hold at FF (no negative slack)
+     - +5.00 ps, +10.1 ps
+     - +2.64 ps, +9.3 ps
+     - +4.94 ps, +10.1 ps
+     - +1.90 ps, +9.3 ps
+   * - Worst new path, setup at SS and hold at FF
+     -
+     -
+     - +103.2 ps, +22.3 ps
+     - +34.7 ps, +25.5 ps
+   * - Drop (1.5% share)
+     - 1.31% (est.)
+     - 1.42% (est.)
+     - 1.31% (est.)
+     - 1.42% (est.)
+   * - RVT, SLVT of cells (35% at least, 28% at most), with spares
+     - 78.88%, 4.15%
+     - 73.65%, 6.73%
+     - 78.88%, 4.15%
+     - 73.65%, 6.73%
+   * - Same, without spares
+     - 78.68%, 4.19%
+     - 73.40%, 6.79%
+     - 78.68%, 4.19%
+     - 73.40%, 6.79%
+   * - Leakage at TT (recovered 2.236 and 2.267 mW)
+     - 2.242 mW
+     - 2.273 mW
+     - 2.242 mW
+     - 2.273 mW
+   * - Block rate (510 cycles at most)
+     - 498
+     - 498
+     - 498
+     - 498
+
+The masks of the metal spin are every metal and via layer of the block, M1 to M7 and V1 to V6 (13 masks),
+and no base layer; the run record lists the changes by layer.
+
+Known weaknesses and what was not done:
+
+- The metal spin changes every metal and via mask from M1 to M7. The router moves neighbouring wires to
+  make room, on any layer, and busy's long nets took M6 and M7 although their guides stayed below M6.
+  Holding every other net as special wiring and splicing the routed nets back, which would keep the
+  upper masks, was not tried.
+- The guard takes back 0.3% of the recovery's leakage on either grade, and 5 and 4 endpoints stay below
+  8 ps (worst +5.00 and +2.64 ps at sign-off), where no flavour swap gained.
+- The spare flops' names stay when they are used, so the metal configurations list the status crossing
+  of bit 16 by its spare's name, and the own equivalence proof renames the five used flops in its copy
+  of the netlist. A further metal change must do the same for its flops.
+- status_stale took a grid group's flop 21 and 30 um from its sibling, since the south-east groups' four
+  flops went to the four core-side and status registers; it is on apb_clk, whose paths have over 9 ns.
+- Everything listed under 1.4 and earlier still stands.
+
 Release 1.4
 -----------
 
@@ -75,7 +187,8 @@ Known weaknesses and what was not done:
   allows either IDLE value for 32 cycles after such a moment, an assumption of its own and not a figure
   of the specification. In the runs no read depended on it.
 - A metal-only version of this change was not possible on these databases: they have no spare cells,
-  and the timing step's flavour swaps change the implant layers (plan, section Revision 2).
+  and the timing step's flavour swaps change the implant layers (plan, section Revision 2). Release 1.5
+  adds the spare bases for that.
 
 Release 1.3
 -----------

@@ -198,6 +198,9 @@ Verdicts at 6c6ada4 (last lines of the release runs, build/signoff/NAME/):
     SIGNOFF PASS bme_fast_metal: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS bme_compact_eco: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS bme_fast_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS bme_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bme_compact_recovery: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS bme_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 On each of the four new databases the frozen check, the goals (block rate 498, die 22,209 um2, drop
 1.31% and 1.42%, the cell and net goals), the faults (the spare bases' two revision-1 faults caught by

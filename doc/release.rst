@@ -10,9 +10,8 @@ recovered database with 720 RVT spares and 48 tie cells in 24 groups, and an 8 p
 changes. It proves the base by making revision 2 again on it in metal only, with 1.4's patch, bench
 and faults: bme_compact_metal and bme_fast_metal use 65 spares each and add, remove, resize and move no
 cell. ``signoff run --release`` gave SIGNOFF PASS on these four and on bme_compact_eco and bme_fast_eco,
-all at commit 6c6ada4 (run record *Spare-cell base and revision 2 in metal only*), and on bme_compact,
-bme_compact_recovery and bme_fast at the same commit; the runs of bme_fast_recovery, bme and
-bme_recovery were still running when this was written. The eight databases of
+and on the six revision-1 databases of 1.3, all twelve at commit 6c6ada4 (run record *Spare-cell base
+and revision 2 in metal only*). The eight databases of
 1.4 rebuilt in this checkout to routed DEFs equal byte for byte to those of bc19f82, and the 1.4
 databases stay available.
 

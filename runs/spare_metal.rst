@@ -188,7 +188,7 @@ failed faults only, because the disk filled: the fault check copies the project 
 build folders of earlier sessions had left 3.5 GB free. The folders were removed (66 GB free) and the
 three runs repeated.
 
-Verdicts at 6c6ada4 (last lines of the release runs, build/signoff/NAME/):
+Verdicts of all twelve release runs at 6c6ada4 (last lines of each run, build/signoff/NAME/):
 
 .. code-block:: text
 
@@ -201,6 +201,9 @@ Verdicts at 6c6ada4 (last lines of the release runs, build/signoff/NAME/):
     SIGNOFF PASS bme_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS bme_compact_recovery: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS bme_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bme_fast_recovery: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS bme: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bme_recovery: 31 passed; not applicable: antenna, rebuilt, levels
 
 On each of the four new databases the frozen check, the goals (block rate 498, die 22,209 um2, drop
 1.31% and 1.42%, the cell and net goals), the faults (the spare bases' two revision-1 faults caught by

@@ -1,5 +1,6 @@
 # Compact derivative at 833 ps: revision 2 in metal only, on the spare-cell base
-include = ["signoff/bme_compact.limits.toml", "signoff/bme_compact_sources.toml", "signoff/bme_common.toml"]
+include = ["signoff/bme_compact.limits.toml", "signoff/bme_compact_sources.toml", "signoff/bme_common.toml",
+           "signoff/bme_test_modes.toml"]
 # design.json of the patched sources at the grade's period, written by make into the build folder
 design = "$build/design.json"
 
@@ -52,6 +53,14 @@ sdc = ["constraints/func.sdc", "constraints/sram_hold.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/sram_hold.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc", "constraints/sram_hold.sdc"]
+
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/atspeed.sdc", "constraints/sram_hold.sdc"]
 
 # Bit 16 of the status holding word is the spare that the metal ECO took for status_hold[16]
 # (build/bme_compact_metal/reports/spares_used.txt), so the shared entry, which names the register, misses it.

@@ -35,6 +35,30 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
+# Test modes after the scan shift: capture, stuck-at capture at the tester's 100 MHz; atspeed,
+# launch-off-capture on the functional clocks with scan_mode high. Optional only because the
+# configurations made before these modes existed do not define them.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+optional = true
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["atspeed"]
+optional = true
+period_ns = 0.769
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "apb_clk"
+modes = ["atspeed"]
+optional = true
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
 # Port budgets by interface
 [[timing.port]]
 name = "ref_*"
@@ -69,6 +93,51 @@ output_pct = [0, 40]
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# At-speed capture: the core and APB ports keep their functional budgets, since on the chip the
+# neighbouring blocks launch and capture them at speed too
+[[timing.port]]
+name = "ref_*"
+modes = ["atspeed"]
+optional = true
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "cur_*"
+modes = ["atspeed"]
+optional = true
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "seed_*"
+modes = ["atspeed"]
+optional = true
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "res_*"
+modes = ["atspeed"]
+optional = true
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["atspeed"]
+optional = true
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Stuck-at capture: every port is driven or strobed by the tester at 40% of its period
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+optional = true
 input_pct = [0, 40]
 output_pct = [0, 40]
 

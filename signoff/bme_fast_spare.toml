@@ -1,5 +1,6 @@
 # 1.3 GHz grade at 769 ps: the tape-out base of revision 1, the recovered block with spare-cell groups in free sites
 include = ["signoff/bme_fast.limits.toml", "signoff/bme_fast_sources.toml", "signoff/bme_common.toml",
+           "signoff/bme_test_modes.toml",
            "signoff/bme_faults.toml"]
 design = "$build/design.json"
 
@@ -44,3 +45,11 @@ sdc = ["constraints/func.sdc", "constraints/sram_hold.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/sram_hold.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc", "constraints/sram_hold.sdc"]
+
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/atspeed.sdc", "constraints/sram_hold.sdc"]

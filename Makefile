@@ -310,18 +310,48 @@ CLOCK_REPORT_ARGS = $(if $(CLOCK_SPEF),-spef $(CLOCK_SPEF)) $(CLOCK_LAYOUT)
 clock-report: $(CLOCK_LAYOUT) $(CLOCK_SPEF) scripts/clock_report.tcl
 	$(call own_check,clock_report,^(CLOCK-REPORT|clock |core_clk |apb_clk ),CLOCK-REPORT,CLOCK_REPORT_ARGS="$(CLOCK_REPORT_ARGS)" $(call LAYOUT_AT,4) scripts/clock_report.tcl)
 
+# Settling of scan_en between the last shift pulse and the first capture pulse, on sign-off's extraction at SS
+SETTLE_LAYOUT ?= $(BUILD_DIR)/route.odb
+SETTLE_SPEF ?=
+SETTLE_WINDOW_PS ?= 6000
+.PHONY: scan-enable-settle
+scan-enable-settle: $(SETTLE_LAYOUT) $(SETTLE_SPEF) scripts/scan_enable_settle.tcl
+	$(call own_check,scan_enable_settle,^(SCAN-EN-SETTLE|scan_en |scan flops |latest |worst ),SCAN-EN-SETTLE,SETTLE_ARGS="-window_ps $(SETTLE_WINDOW_PS) -spef $(SETTLE_SPEF) $(SETTLE_LAYOUT)" $(call LAYOUT_AT,4) scripts/scan_enable_settle.tcl)
+
+# Worst paths by kind (all, between the clocks, from the reset pins, into the clock gates' enables) in each mode,
+# setup at SS and hold at FF on sign-off's extraction, for the record of the test modes. A report: it judges
+# nothing, but fails if a session fails or reports nothing.
+PATHS_LAYOUT ?= $(BUILD_DIR)/route.odb
+PATHS_SPEF_DIR ?=
+PATHS_MODES ?= func shift capture atspeed
+.PHONY: test-mode-paths
+test-mode-paths: $(PATHS_LAYOUT) $(if $(PATHS_SPEF_DIR),$(PATHS_SPEF_DIR)/SS.spef) scripts/test_mode_paths.tcl
+	@test -n "$(PATHS_SPEF_DIR)" || { echo "test-mode-paths needs PATHS_SPEF_DIR"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/test_mode_paths.txt
+	@for mode in $(PATHS_MODES); do for corner in SS FF; do \
+		log=$(CHECKS_DIR)/test_mode_paths_$${mode}_$$corner.log; \
+		PATHS_ARGS="-mode $$mode -corner $$corner -spef $(PATHS_SPEF_DIR)/$$corner.spef $(PATHS_LAYOUT)" \
+			$(call LAYOUT_AT,4) scripts/test_mode_paths.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		test $$(grep -c '^paths: ' $$log) -eq 6 || { echo "$$log: not six path lines"; exit 1; }; \
+		grep -h '^paths: ' $$log >> $(CHECKS_DIR)/test_mode_paths.txt; \
+	done; done
+	@cat $(CHECKS_DIR)/test_mode_paths.txt
+
 # Hand-off views
 # The recovered database by default; VIEW_FROM names another routed build folder, such as the closed one.
-# Abstract, netlist, the constraints of both modes, and parasitics and a timing model at each corner, each
-# step a session of its own at LAYOUT_THREADS, so they run one at a time. The routed database, its DEF and
-# GDS, and the scan chain order are copied beside them.
+# Abstract, netlist, the constraints of each mode in VIEW_MODES, and parasitics and a timing model at each
+# corner, each step a session of its own at LAYOUT_THREADS, so they run one at a time. The routed database,
+# its DEF and GDS, and the scan chain order are copied beside them.
 VIEW_FROM ?= $(RECOVERY_DIR)
 VIEWS_DIR := $(VIEW_FROM)/views
 VIEWS_WORK := $(VIEW_FROM)/views_work
 VIEW_CORNERS := ss ff tt
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 ABSTRACT_INPUTS := --settings flow/settings.tcl --tech-lef $(TECH_LEF) --def $(VIEW_FROM)/final.def
-VIEW_FILES := $(VIEWS_DIR)/bme.lef $(VIEWS_DIR)/bme.v $(VIEWS_DIR)/bme_func.sdc $(VIEWS_DIR)/bme_shift.sdc \
+# The tape-out line's databases also ship the constraints of the two capture modes.
+VIEW_MODES ?= func shift
+VIEW_FILES := $(VIEWS_DIR)/bme.lef $(VIEWS_DIR)/bme.v $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/bme_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bme_$(corner).lib $(VIEWS_DIR)/bme_$(corner).spef) \
 	$(VIEWS_DIR)/bme.odb $(VIEWS_DIR)/bme.def $(VIEWS_DIR)/bme.gds $(VIEWS_DIR)/scan_chains.txt
 
@@ -343,7 +373,8 @@ $(VIEWS_DIR)/bme.lef: $(VIEWS_WORK)/bme_tool.lef $(VIEW_FROM)/final.def flow/set
 		scripts/m7_tracks.py
 	python3 scripts/fix_abstract_m7.py $< $@ $(ABSTRACT_INPUTS)
 
-$(VIEWS_DIR)/bme_%.sdc: $(VIEW_FROM)/route.odb constraints/%.sdc flow/views.tcl $(FLOW_COMMON)
+# A mode's constraints may source others from constraints/.
+$(VIEWS_DIR)/bme_%.sdc: $(VIEW_FROM)/route.odb constraints/%.sdc $(wildcard constraints/*.sdc) flow/views.tcl $(FLOW_COMMON)
 	$(call run_view,views_$*_sdc,VIEW_STEP=sdc VIEW_MODE=$*)
 
 # The timing models take the functional constraints without their driving cells.
@@ -584,9 +615,12 @@ signoff-spare: $(SPARE_DIR)/final.gds $(SPARE_DIR)/start.def $(NETLIST) $(POWER_
 SPARE_CHECK_VARIABLES = CHECKS_DIR=$(SPARE_DIR)/checks SCAN_LAYOUT=$(SPARE_DIR)/final.def \
 	SCAN_CHAINS=$(SPARE_DIR)/scan_chains.txt RECOVERY_LAYOUT=$(SPARE_DIR)/final.def CLOCK_LAYOUT=$(SPARE_DIR)/route.odb \
 	CLOCK_SPEF=$(SPARE_PARASITICS)/SS.spef VIEW_FROM=$(SPARE_DIR) VIEW_CHAINS=$(SPARE_DIR)/scan_chains.txt \
-	VIEW_SPEF_DIR=$(SPARE_PARASITICS) RESET_X_NETLIST=$(SPARE_DIR)/final.v
+	VIEW_SPEF_DIR=$(SPARE_PARASITICS) RESET_X_NETLIST=$(SPARE_DIR)/final.v VIEW_MODES="func shift capture atspeed" \
+	SETTLE_LAYOUT=$(SPARE_DIR)/route.odb SETTLE_SPEF=$(SPARE_PARASITICS)/SS.spef PATHS_LAYOUT=$(SPARE_DIR)/route.odb \
+	PATHS_SPEF_DIR=$(SPARE_PARASITICS)
 spare-checks: $(SPARE_DIR)/final.gds $(SPARE_DIR)/scan_chains.txt $(SPARE_PARASITICS)/SS.spef
-	$(MAKE) -k reset-x-layout scan-shift vt-mix-recovery vt-mix-spares clock-report equiv-spare spare-report views \
+	$(MAKE) -k reset-x-layout scan-shift vt-mix-recovery vt-mix-spares clock-report scan-enable-settle equiv-spare \
+		spare-report test-mode-paths views \
 		$(SPARE_CHECK_VARIABLES)
 
 signoff-spare-variant: signoff-spare spare-checks
@@ -678,9 +712,12 @@ equiv-metal: $(METAL_DIR)/equiv/named.v $(ECO_DIR)/synth/bme.v
 METAL_CHECK_VARIABLES = CHECKS_DIR=$(METAL_DIR)/checks SCAN_LAYOUT=$(METAL_DIR)/final.def \
 	SCAN_CHAINS=$(METAL_DIR)/scan_chains.txt RECOVERY_LAYOUT=$(METAL_DIR)/final.def CLOCK_LAYOUT=$(METAL_DIR)/route.odb \
 	CLOCK_SPEF=$(METAL_PARASITICS)/SS.spef VIEW_FROM=$(METAL_DIR) VIEW_CHAINS=$(METAL_DIR)/scan_chains.txt \
-	VIEW_SPEF_DIR=$(METAL_PARASITICS) RESET_X_NETLIST=$(METAL_DIR)/final.v
+	VIEW_SPEF_DIR=$(METAL_PARASITICS) RESET_X_NETLIST=$(METAL_DIR)/final.v VIEW_MODES="func shift capture atspeed" \
+	SETTLE_LAYOUT=$(METAL_DIR)/route.odb SETTLE_SPEF=$(METAL_PARASITICS)/SS.spef PATHS_LAYOUT=$(METAL_DIR)/route.odb \
+	PATHS_SPEF_DIR=$(METAL_PARASITICS)
 metal-checks: $(METAL_DIR)/final.gds $(METAL_PARASITICS)/SS.spef $(ECO_SRC)/patched $(ECO_DIR)/synth/bme.v
-	$(MAKE) -k reset-x-metal scan-shift vt-mix-recovery vt-mix-spares clock-report equiv-metal metal-report \
+	$(MAKE) -k reset-x-metal scan-shift vt-mix-recovery vt-mix-spares clock-report scan-enable-settle equiv-metal \
+		metal-report test-mode-paths \
 		spare-report views $(METAL_CHECK_VARIABLES) SPARE_REPORT_DEF=$(METAL_DIR)/final.def
 
 reset-x-metal: $(ECO_SRC)/patched $(METAL_DIR)/final.v $(VT_CELL_MODELS)

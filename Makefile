@@ -318,7 +318,7 @@ SETTLE_WINDOW_PS ?= 6000
 scan-enable-settle: $(SETTLE_LAYOUT) $(SETTLE_SPEF) scripts/scan_enable_settle.tcl
 	$(call own_check,scan_enable_settle,^(SCAN-EN-SETTLE|scan_en |scan flops |latest |worst ),SCAN-EN-SETTLE,SETTLE_ARGS="-window_ps $(SETTLE_WINDOW_PS) -spef $(SETTLE_SPEF) $(SETTLE_LAYOUT)" $(call LAYOUT_AT,4) scripts/scan_enable_settle.tcl)
 
-# Worst paths by kind (all, between the clocks, from the reset pins, into the clock gates' enables) in each mode,
+# Worst paths by kind (between the clocks, from the reset pins, into the clock gates' enables) in each mode,
 # setup at SS and hold at FF on sign-off's extraction, for the record of the test modes. A report: it judges
 # nothing, but fails if a session fails or reports nothing.
 PATHS_LAYOUT ?= $(BUILD_DIR)/route.odb
@@ -333,7 +333,7 @@ test-mode-paths: $(PATHS_LAYOUT) $(if $(PATHS_SPEF_DIR),$(PATHS_SPEF_DIR)/SS.spe
 		log=$(CHECKS_DIR)/test_mode_paths_$${mode}_$$corner.log; \
 		PATHS_ARGS="-mode $$mode -corner $$corner -spef $(PATHS_SPEF_DIR)/$$corner.spef $(PATHS_LAYOUT)" \
 			$(call LAYOUT_AT,4) scripts/test_mode_paths.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-		test $$(grep -c '^paths: ' $$log) -eq 6 || { echo "$$log: not six path lines"; exit 1; }; \
+		test $$(grep -c '^paths: ' $$log) -eq 5 || { echo "$$log: not five path lines"; exit 1; }; \
 		grep -h '^paths: ' $$log >> $(CHECKS_DIR)/test_mode_paths.txt; \
 	done; done
 	@cat $(CHECKS_DIR)/test_mode_paths.txt

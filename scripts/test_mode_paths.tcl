@@ -1,8 +1,12 @@
 # Worst paths by kind in one mode and corner, for the record of the test modes
 # Run by the layout tool (make test-mode-paths), with PATHS_ARGS="-mode MODE -corner SS|FF -spef FILE
 # LAYOUT" (an .odb). The mode's constraints are read as sign-off reads them, with the variant's additions.
-# It reports the worst setup (at SS) or hold (at FF) of every path, of the paths between the two clocks, of
-# the paths from the reset pins and of the clock gates' enables. It is a report and judges nothing.
+# It reports the worst setup (at SS) or hold (at FF) of the paths between the two clocks, of the paths from
+# the reset pins and of the clock gates' enables. It is a report and judges nothing. The worst path of a
+# mode over all paths is sign-off's: this session does not count the clock latency at the register pins to
+# which the port budgets refer, so its paths from and to budgeted ports read about one clock insertion
+# delay worse than sign-off's, and none is reported. The paths from the reset pins ignore clock latency and
+# agree with sign-off's.
 source flow/common.tcl
 
 set arguments [expr {[info exists ::env(PATHS_ARGS)] ? $::env(PATHS_ARGS) : ""}]
@@ -58,7 +62,6 @@ proc worst {label args} {
 
 set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
 
-worst all
 worst core_clk_to_apb_clk -from [get_clocks core_clk] -to [get_clocks apb_clk]
 worst apb_clk_to_core_clk -from [get_clocks apb_clk] -to [get_clocks core_clk]
 worst from_core_rst_n -from [get_ports core_rst_n]

@@ -53,15 +53,15 @@ bme_compact_metal,bench_power_to_ns,10547
 bme_compact_metal,cell_area_um2,11590
 bme_compact_metal,core_area_um2,21556.8
 bme_compact_metal,die_area_um2,22208.8
-bme_compact_metal,excepted_endpoints,1192
-bme_compact_metal,exceptions,16
+bme_compact_metal,excepted_endpoints,3022
+bme_compact_metal,exceptions,20
 bme_compact_metal,hold_slack_ns,0.010092
-bme_compact_metal,max_delays_ns,10.833
+bme_compact_metal,max_delays_ns,16.833
 bme_compact_metal,period_ns,0.833
 bme_compact_metal,power_mw,140.368
 bme_compact_metal,setup_slack_ns,0.004945
 bme_compact_metal,synth_cells,66074
-bme_compact_metal,timed_endpoints,47106
+bme_compact_metal,timed_endpoints,94210
 bme_compact_metal,wire_length_um,447623
 bme_compact_recovery,bench_block_cycles,498
 bme_compact_recovery,bench_power_from_ns,1006
@@ -85,15 +85,15 @@ bme_compact_spare,bench_power_to_ns,10547
 bme_compact_spare,cell_area_um2,11590
 bme_compact_spare,core_area_um2,21556.8
 bme_compact_spare,die_area_um2,22208.8
-bme_compact_spare,excepted_endpoints,1184
-bme_compact_spare,exceptions,16
+bme_compact_spare,excepted_endpoints,3004
+bme_compact_spare,exceptions,20
 bme_compact_spare,hold_slack_ns,0.010114
-bme_compact_spare,max_delays_ns,10.833
+bme_compact_spare,max_delays_ns,16.833
 bme_compact_spare,period_ns,0.833
 bme_compact_spare,power_mw,140.629
 bme_compact_spare,setup_slack_ns,0.005001
 bme_compact_spare,synth_cells,69207
-bme_compact_spare,timed_endpoints,47086
+bme_compact_spare,timed_endpoints,94170
 bme_compact_spare,wire_length_um,445784
 bme_fast,bench_block_cycles,498
 bme_fast,bench_power_from_ns,945
@@ -133,15 +133,15 @@ bme_fast_metal,bench_power_to_ns,9753
 bme_fast_metal,cell_area_um2,11757.1
 bme_fast_metal,core_area_um2,21556.8
 bme_fast_metal,die_area_um2,22208.8
-bme_fast_metal,excepted_endpoints,1192
-bme_fast_metal,exceptions,16
+bme_fast_metal,excepted_endpoints,3022
+bme_fast_metal,exceptions,20
 bme_fast_metal,hold_slack_ns,0.009265
-bme_fast_metal,max_delays_ns,10.769
+bme_fast_metal,max_delays_ns,16.769
 bme_fast_metal,period_ns,0.769
 bme_fast_metal,power_mw,151.595
 bme_fast_metal,setup_slack_ns,0.001896
 bme_fast_metal,synth_cells,70350
-bme_fast_metal,timed_endpoints,47106
+bme_fast_metal,timed_endpoints,94210
 bme_fast_metal,wire_length_um,446994
 bme_fast_recovery,bench_block_cycles,498
 bme_fast_recovery,bench_power_from_ns,945
@@ -165,15 +165,15 @@ bme_fast_spare,bench_power_to_ns,9753
 bme_fast_spare,cell_area_um2,11757.1
 bme_fast_spare,core_area_um2,21556.8
 bme_fast_spare,die_area_um2,22208.8
-bme_fast_spare,excepted_endpoints,1184
-bme_fast_spare,exceptions,16
+bme_fast_spare,excepted_endpoints,3004
+bme_fast_spare,exceptions,20
 bme_fast_spare,hold_slack_ns,0.009264
-bme_fast_spare,max_delays_ns,10.769
+bme_fast_spare,max_delays_ns,16.769
 bme_fast_spare,period_ns,0.769
 bme_fast_spare,power_mw,152.116
 bme_fast_spare,setup_slack_ns,0.002639
 bme_fast_spare,synth_cells,69762
-bme_fast_spare,timed_endpoints,47086
+bme_fast_spare,timed_endpoints,94170
 bme_fast_spare,wire_length_um,445022
 bme_recovery,bench_block_cycles,498
 bme_recovery,bench_power_from_ns,1006

@@ -661,3 +661,83 @@ timing before the fixes below went in (run record *Spare-cell base and revision 
        coupling from a new wire.
      - sign-off slack on all four databases
      - passed: setup +5.00 and +2.64 ps on the spare databases, +4.94 and +1.90 ps on the metal ones
+
+
+Review of the test modes
+------------------------
+
+Before the constraints of the capture modes were written, the plan's sections *Scan*, *Clocks* and
+*Resets* and a draft of the section *Test modes* went to a review with no part in the draft, which got
+only the requirements and those sections. It worked cases through the draft from the pins to the
+registers with the kit's figures and the tape-out line's netlists, and ended with four serious findings
+and one minor one, T1 to T5. The draft was then amended into the section as it stands, and each fix is
+covered by a run of the four tape-out databases (run record *Test modes*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 26 17 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - The draft put apb_clk's capture pulse 5 ns after core_clk's, with scan_en changing 40% into the
+       cycle. scan_en then rises at 4 ns, before apb_clk's pulse at 5 ns, so chain 15 shifts instead of
+       capturing and the APB side's capture is lost.
+     - serious
+     - apb_clk pulses 2 ns after core_clk, before the 40% point at which scan_en and the inputs change.
+       The own scan_en check has a hold part: scan_en's change must come after this cycle's pulse of each
+       clock, apb_clk's offset counted at its registers.
+     - own scan_en settle check on the four databases, and its run with apb_clk 5 ns late
+     - passed: scan_en settles with +5451.0 to +5532.4 ps of setup and +2264.5 to +2313.1 ps after
+       apb_clk's pulse on the four; with apb_clk 5 ns late the check fails by 734.4 ps
+   * - T2
+     - The draft did not say whether apb_clk pulses in an at-speed capture. Free at 10 ns with no phase to
+       core_clk's two pulses, it could capture a crossing at any point of the launch, and neither the
+       constraints nor the pattern generator could know what was captured.
+     - serious
+     - The clock controller holds apb_clk still from the last shift pulse to the first unload pulse. The
+       at-speed constraints keep the functional apb_clk and the crossings' functional bound, which times
+       more than the protocol needs; stuck-at capture times the APB side and the crossings with both
+       clocks pulsing at known phases.
+     - sign-off timing and crossings in atspeed and capture on the four databases
+     - passed: atspeed setup +5.00, +2.64, +4.94 and +1.90 ps at SS; crossings pass in both modes on the
+       four
+   * - T3
+     - The draft had the tester change the inputs and strobe the outputs at the same 40% point after each
+       clock's pulse. The reset pins reach ref_ready, cur_ready, seed_ready, res_valid and apb_pready
+       through one gate in scan_mode, so an output strobed as a reset changes is a race, and so is a
+       strobe of a register output that the same cycle's pulse is still changing.
+     - serious
+     - Inputs change 40% after their clock's pulse and outputs are strobed 40% before its next pulse
+       (output delay of 4 ns, a strobe at 6 ns), and the resets change in shift cycles only.
+     - sign-off timing in capture (output setup and hold from the reset pins and every register)
+     - passed: in capture, output setup +1538.7 ps or more at SS (core_rst_n to cur_ready) and output hold
+       +47.2 ps or more at FF (apb_prdata to scan_out[15])
+   * - T4
+     - In the metal revision five used spare flops are live registers (on bme_compact_metal
+       spare_apb_sdfh_1 busy, spare_status_sdfh_0 busy_seen, spare_apb_sdfh_0 status_hold[16],
+       spare_status_sdfh_1 status[16], spare_r1c5_sdfh_0 status_stale), and status_hold[16] to
+       status[16] is a crossing between two spares. The draft said that no mode times the spare flops,
+       and a check or mask list that skipped spare_* would skip five registers.
+     - serious
+     - Nothing selects a flop by its spare name: the scan_en check skips a spare flop only when its SE is
+       on a tie cell, the plan and the integration notes name the five of each grade by instance (the
+       1.3 GHz grade took other spares for four of them), and the crossing of status_hold[16] keeps its
+       entry in the metal configurations.
+     - own scan_en settle check on the metal databases; sign-off crossings in capture on them
+     - passed: 11,038 SE pins timed on each metal database, the five used spares among them and the 43
+       unused ones left out; crossings 14 of 14
+   * - T5
+     - The draft's reset bound of 6 ns in capture assumed the resets change with the other inputs in
+       the capture cycle; with the stagger, apb_rst_n changing at 4 ns would reach the APB registers
+       before their pulse in the same cycle.
+     - minor
+     - The resets are set in shift cycles only and held through capture. The 6 ns bound is the time
+       from the last shift cycle's change to the capture pulse, and the reset pins have no hold check.
+     - sign-off timing in capture (setup from the reset pins)
+     - passed: the reset pins keep +1538.6 ps (core_rst_n) and +1639.2 ps (apb_rst_n) or more of the
+       6 ns bound at SS

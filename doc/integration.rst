@@ -151,7 +151,12 @@ Mode        core_clk    apb_clk     scan_en and scan_mode
 ==========  ==========  ==========  ====================================
 func        833 ps      10 ns       low
 shift       10 ns       10 ns       high
+capture     10 ns       10 ns,      scan_en low, scan_mode high
+                        2 ns later
+atspeed     833 ps      held        scan_en low, scan_mode high
 ==========  ==========  ==========  ====================================
+
+capture and atspeed are signed off on the tape-out line's databases only (section Test modes below).
 
 The two clocks are asynchronous to each other. Setup is timed at SS with 25 ps of uncertainty and 5% OCV,
 and hold at SS and FF with 8 ps. Both clock trees enter from the south edge. In the closing run core_clk
@@ -252,9 +257,11 @@ followed in its chain by its second stage.
 
 For shift, scan_en and scan_mode are both high and both clocks run at 10 ns (100 MHz). scan_en selects
 the flops' scan inputs and holds every clock gate open, and scan_mode bypasses the reset synchronizers.
-In normal operation both are held low. The constraints hold both at a constant in either mode, so no
+In normal operation both are held low. The constraints hold both at a constant in every mode, so no
 path from them is timed, and scan_en has a buffer tree built for slew alone. They must therefore settle
-before the clocks run. No constraint covers capture (scan_mode high with scan_en low).
+before the clocks run; on the tape-out line an own check measures scan_en's settling (section Test
+modes). The two capture modes, scan_mode high with scan_en low, are constrained on the tape-out line's
+databases.
 
 The kit's scan flop (SDFH) has only an inverted output, and each chain runs from QN to the next flop's
 SI. The data therefore inverts at every flop, and a chain of N flops with no other inversion returns its
@@ -263,6 +270,51 @@ comes out. The place stage writes that order to scan_chains.txt in the build fol
 scan-shift`` shifts a random pattern through every chain of the stitched netlist and checks it at the
 outputs. The chain order ships with the views. In the RTL scan_out is tied low, since the chains exist
 only in the layout.
+
+
+Test modes
+----------
+
+The tape-out line's databases (bme_compact_spare, bme_fast_spare, bme_compact_metal and bme_fast_metal)
+are signed off in four modes, and their views carry the constraints of each: bme_func.sdc, bme_shift.sdc,
+bme_capture.sdc and bme_atspeed.sdc (from constraints/func.sdc, shift.sdc, capture.sdc and atspeed.sdc).
+The earlier databases are signed off in func and shift only. The protocol is that of *BME design plan*,
+section Test modes; the chip's clock controller and tester must keep to it as follows.
+
+* scan_mode is high from the first shift cycle to the last unload cycle, and low in normal operation.
+* The tester's cycle is 10 ns in shift and in stuck-at capture. core_clk pulses at the start of a cycle.
+  In shift apb_clk pulses with it; in a capture cycle apb_clk pulses 2 ns after core_clk.
+* Every input changes 40% of a cycle after its clock's pulse: the core and scan inputs, both reset pins
+  and scan_en 4 ns after core_clk's, and the APB inputs and scan_in[15] 4 ns after apb_clk's (6 ns into
+  a capture cycle). Every output is strobed 40% of a cycle before its clock's next pulse: 6 ns into the
+  cycle on core_clk, and 8 ns into a capture cycle for the APB outputs and scan_out[15].
+* The resets change only in shift cycles and hold their values through the capture, whether a pattern
+  holds a domain in reset or lets it run.
+* scan_en falls 40% into the last shift cycle and rises 40% into the stuck-at capture cycle, or after the
+  at-speed capture pulse. The block needs it settled 6 ns after the change; on sign-off's extraction it
+  reaches every scan flop and clock gate within 638 ps at SS (figures by database in *BME releases*,
+  release 1.6).
+* Stuck-at capture (bme_capture.sdc): one capture cycle per pattern, one pulse of each clock, apb_clk
+  2 ns after core_clk. Both pulses on one edge would break hold from apb_clk to core_clk registers by
+  up to 124 ps at SS and 81 ps at FF, since core_clk reaches its registers about 180 ps later than
+  apb_clk at SS and 100 ps later at FF.
+* At-speed capture (bme_atspeed.sdc): after the last shift cycle the clock controller gives core_clk two
+  pulses at the grade's period (833 ps, or 769 ps for the 1.3 GHz grade), launch and capture, with
+  the functional core_clk's uncertainty, and holds apb_clk still from the last shift pulse to the first
+  unload pulse. The core ports keep their functional budgets, so the neighbouring blocks must launch and
+  capture them at speed as in normal operation; the scan ports keep 40% of core_clk's period.
+* The pattern generator must treat SRAM read data as unknown unless the pattern has written the location,
+  since the chains load the write enables while scan_en holds every clock gate open. The two reset
+  synchronizers' four flops are outside the chains and take part in no capture.
+
+In revision 2 in metal only, five spare flops are live registers in their domain's chain: busy,
+busy_seen, status_hold[16], status[16] and status_stale, on spare_apb_sdfh_1, spare_status_sdfh_0,
+spare_apb_sdfh_0, spare_status_sdfh_1 and spare_r1c5_sdfh_0 in bme_compact_metal, and on
+spare_apb_sdfh_0, spare_status_sdfh_1, spare_apb_sdfh_1, spare_status_sdfh_0 and spare_r1c5_sdfh_0 in
+bme_fast_metal (reports/spares_used.txt of each metal build). A mask list or pattern constraint of the
+test team must therefore name them by instance, not by the spare_ prefix; the unused spares sit in no
+chain. status_hold[16] to status[16] crosses from core_clk to apb_clk like the other bits of the status
+holding word.
 
 
 Reserved M7 tracks
@@ -389,7 +441,7 @@ runs. VIEW_FROM names another routed build folder, such as the closed block's bu
      - bme_ss.spef, bme_ff.spef, bme_tt.spef
      - sign-off's own extraction with the kit's rules, read into the session of the same corner's model
    * - SDC
-     - bme_func.sdc, bme_shift.sdc
+     - bme_func.sdc, bme_shift.sdc, and on the tape-out line bme_capture.sdc and bme_atspeed.sdc
      - the constraints of each mode as written out on the extracted block
    * - Scan chains
      - scan_chains.txt

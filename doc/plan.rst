@@ -594,7 +594,7 @@ bme_fast_metal              31.0         20.7          10.9         149.4
 ==========================  ===========  ============  ===========  ==================
 
 Skew here is the spread of the registers' clock arrivals. Against the 25 ps target, core_clk reads 34.4
-and 31.1 ps on sign-off's extraction already in revision 1; the 26.0 ps that *BME release notes* gave for
+and 31.1 ps on sign-off's extraction already in revision 1; the 26.0 ps that *BME releases* gave for
 1.3 was the same tree on placement wires, which the tree builder and the target assume. The sinks that
 revision 2 added, in 1.4 beside their siblings and here on spare flops up to 30 um away, move core_clk
 by at most 0.1 ps. apb_clk's spread grows from 6.2 and 6.7 ps to 9.3 and 10.9 ps with the two APB
@@ -614,6 +614,128 @@ keeps them open throughout a shift. Their enables travel with the data.
 * A window's gate (SRAM clocks and row register) is open from its first read to one cycle after its
   last read, and for each write of the fill. At a row start the fill writes alone for about 450
   cycles.
+
+
+Test modes
+----------
+
+The chip's test loads the chains in shift, captures, and unloads the result while it loads the next
+pattern. Sign-off times four modes, each with its own constraints.
+
+========  ===============  ===============  =========  =======  ===========================================
+Mode      core_clk         apb_clk          scan_mode  scan_en  Use
+========  ===============  ===============  =========  =======  ===========================================
+func      grade            10 ns            low        low      normal operation (constraints/func.sdc)
+shift     10 ns            10 ns            high       high     chain load and unload from the tester
+                                                                (constraints/shift.sdc)
+capture   10 ns, one       10 ns, one       high       low      stuck-at capture from the tester
+          pulse            pulse 2 ns                           (constraints/capture.sdc)
+                           after core_clk
+atspeed   grade, launch    held still       high       low      launch-off-capture from the chip's clock
+          and capture                                           controller (constraints/atspeed.sdc)
+========  ===============  ===============  =========  =======  ===========================================
+
+The grade's period is 833 ps, or 769 ps for the 1.3 GHz grade. scan_mode stays high from the first shift
+to the last unload, so the reset synchronizers are bypassed throughout a test and only scan_en changes
+between shift and capture. The modes are signed off on the tape-out line, the spare bases and the metal
+revision 2 of both grades.
+
+Protocol
+~~~~~~~~
+
+The tester's cycle is 10 ns in shift and in capture. core_clk pulses at the start of a cycle. In shift
+apb_clk pulses with it; in a capture cycle it pulses 2 ns later. The tester changes the resets and
+scan_en 40% into a cycle (4 ns), after both pulses of that cycle, changes every other input 40% of a
+cycle after its own clock's pulse, and strobes every output 40% of a cycle before its clock's next
+pulse.
+
+* Load: shift cycles with scan_en high. The resets take the pattern's values in these cycles only.
+* scan_en falls 40% into the last shift cycle. It has the 6 ns left in that cycle to reach every scan
+  flop and clock gate before the first capture or launch pulse.
+* ``capture``: one capture cycle, core_clk at its start and apb_clk 2 ns later. scan_en rises again 40%
+  into it, after both pulses, and settles before the first unload pulse.
+* ``atspeed``: after the last shift cycle the clock controller gives core_clk two pulses at the grade's
+  period, launch and capture, then scan_en rises and the controller hands the clocks back to the tester
+  for the unload. apb_clk is held still from the last shift pulse to the first unload pulse, so the
+  APB side keeps its loaded state and no crossing is launched or captured at speed.
+* Unload: shift cycles with scan_en high, with the outputs strobed as above.
+
+Both clocks on one edge in a capture cycle would break hold between the domains: core_clk's tree is
+about four times as long as apb_clk's, so a short path from an apb_clk register to a core_clk register
+is overwritten in the same capture. In the first trial, with both pulses at the start of the cycle,
+apb_clk reached the acknowledge register (u_apb_regs.snap_ack) 55 ps after the pin at SS and core_clk the
+acknowledge synchronizer's first stage (u_block_ctx.u_ack_sync.meta) 262 ps after it, and that path
+missed hold by 123.8 ps at SS and 81.0 ps at FF, with 67 and 71 endpoints missing in all (run record
+*Test modes*). With apb_clk 2 ns later, a path from apb_clk to core_clk has 2 ns of hold margin and 8 ns
+for setup, and one from core_clk to apb_clk 2 ns for setup and 8 ns of hold margin. The offset lies
+before the tester's 40% point, so scan_en and the inputs still change after the last pulse of a cycle;
+chain 15 on apb_clk would otherwise see scan_en rise before its capture pulse (design review T1).
+
+Crossings
+~~~~~~~~~
+
+In ``capture`` the paths between the clocks are ordinary timed paths with the offset above, and the
+constraints have no exception between the clocks. Sign-off's crossing check still finds the handshake
+crossings in that mode and matches them to the synchronizer and qualified entries, which hold in every
+mode. In ``atspeed`` the constraints keep the functional bound of one core_clk period on every path
+between the clocks and no hold check between them. Since apb_clk is held, no crossing is captured at
+speed, and the bound is more than the protocol needs; ``capture`` covers the APB side and the crossings
+at the tester's rate.
+
+Resets
+~~~~~~
+
+In scan_mode the reset pins reach every flop's synchronous reset through the bypass (bme_reset_mux) and
+the reset trees. The tester sets them 40% into a shift cycle and holds them through capture, so a
+pattern can hold a domain in reset or let it run, and the change of the last shift cycle must reach the
+flops within the 6 ns left before the capture pulse. In ``capture`` each reset pin is bounded to 6 ns
+without clock latency, and has no hold check, since it never changes in a capture cycle. In ``atspeed``
+the resets keep their functional bounds, one period of their own clock (core_rst_n 833 or 769 ps,
+apb_rst_n 10 ns), tighter than the protocol needs since they do not change between launch and capture.
+The synchronizers' own flops are not scan flops and take part in no capture.
+
+SRAMs
+~~~~~
+
+The SRAMs are clocked through their window gates on the functional enables in both capture modes, and
+their read and write paths are the functional ones, timed at 10 ns in ``capture`` and at the grade's
+period in ``atspeed``, with the SRAM hold check of constraints/sram_hold.sdc in every mode. scan_en holds
+every gate open during shift while the write enables shift with the chains, so the contents are unknown
+after a load, and the pattern generator must treat read data as unknown unless a pattern writes the
+location first.
+
+Clock gates and spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With scan_en low the gates act on their functional enables, which scan flops launch. The enable checks
+are timed at the grade's period in ``atspeed`` and at 10 ns in ``capture``, against the gates' own clock
+arrivals. The unused spare flops have their clock and every input tied low and lie outside the chains, so
+no mode times them. In revision 2 in metal only, five spares are live registers on their domain's leaf
+clock and in its chain: busy, busy_seen, status_hold[16], status[16] and status_stale, on
+spare_apb_sdfh_1, spare_status_sdfh_0, spare_apb_sdfh_0, spare_status_sdfh_1 and spare_r1c5_sdfh_0 at 1.2
+GHz, and on spare_apb_sdfh_0, spare_status_sdfh_1, spare_apb_sdfh_1, spare_status_sdfh_0 and
+spare_r1c5_sdfh_0 at 1.3 GHz (reports/spares_used.txt of each metal build). They are timed in every mode
+like any other register, and status_hold[16] to status[16] is a crossing with its own entry in each metal
+configuration. Nothing in the constraints or the checks selects a flop by its spare name.
+
+Case analysis and exceptions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shared parts live in sourced files: constraints/tester.sdc (drivers, loads, derates and the port
+budgets of the tester-clocked modes, used by ``shift`` and ``capture``) and
+constraints/capture_controls.sdc (the test controls at a capture edge, used by both capture modes).
+
+* ``capture``: scan_mode 1 and scan_en 0; every port at 40% of its clock's period; each reset pin bounded
+  to 6 ns without clock latency and its hold check removed. No exception between the clocks.
+* ``atspeed``: constraints/func.sdc as it stands (port budgets, reset bounds, the crossings' bound and
+  removed hold checks between the two unrelated clocks), then scan_mode 1 and scan_en 0.
+
+Sign-off's configurations give the reset pins a crossing entry of their own in each test mode, and the
+scan ports their functional budget at speed. scan_en is a constant in every mode, so its settling between
+shift and capture is measured by an own check on sign-off's extraction at SS
+(scripts/scan_enable_settle.tcl, ``make scan-enable-settle``): scan_en free with its change 6 ns before
+the next pulse, a setup check at every scan flop and clock gate for the settling, and a hold check, less
+apb_clk's offset at its registers, for the change coming after this cycle's pulses.
 
 
 Floorplan

@@ -521,6 +521,51 @@ records explain each run.
      - 0
      - 80,251 / 81,969
      - 11,590 / 11,757 (sign-off cell area)
+   * - `test_modes`_ trial 1, both clocks on one edge in capture, bme_compact_spare (sign-off timing)
+     - 2026-12-23
+     - 6fbb465*
+     - sign-off timing, four modes
+     - +5.00
+     - 0
+     - -123.8 (capture, SS)
+     -
+     -
+     - 80,251
+     -
+   * - `test_modes`_ trial 3, bme_compact_spare / bme_fast_spare / bme_compact_metal / bme_fast_metal
+       (sign-off timing)
+     - 2026-12-23
+     - 6fbb465*
+     - sign-off timing, four modes
+     - +5.00 / +2.64 / +4.94 / +1.90
+     - 0
+     - +10.1 / +9.3 / +10.1 / +9.3
+     -
+     -
+     - 80,251 / 81,969 / 80,251 / 81,969
+     -
+   * - `test_modes`_ record runs of the timing group, the same four
+     - 2026-12-23
+     - ba1d62f
+     - sign-off timing --record, 8 of 8 checks passed on each
+     - +5.00 / +2.64 / +4.94 / +1.90
+     - 0
+     - +10.1 / +9.3 / +10.1 / +9.3
+     -
+     -
+     - 80,251 / 81,969 / 80,251 / 81,969
+     -
+   * - `test_modes`_ release runs, all twelve databases (figures of the tape-out line)
+     - 2026-12-24
+     - ee0e160
+     - whole sign-off --release, SIGNOFF PASS on all twelve
+     - +5.00 / +2.64 / +4.94 / +1.90
+     - 0
+     - +10.1 / +9.3 / +10.1 / +9.3
+     - 0
+     - 0
+     - 80,251 / 81,969 / 80,251 / 81,969
+     - 11,590 / 11,757 (sign-off cell area)
 
 .. _place_first: place_first.rst
 .. _cts_sram_clocks: cts_sram_clocks.rst
@@ -540,3 +585,4 @@ records explain each run.
 .. _grade_closure: grade_closure.rst
 .. _rev2_eco: rev2_eco.rst
 .. _spare_metal: spare_metal.rst
+.. _test_modes: test_modes.rst

@@ -312,7 +312,7 @@ busy_seen, status_hold[16], status[16] and status_stale, on spare_apb_sdfh_1, sp
 spare_apb_sdfh_0, spare_status_sdfh_1 and spare_r1c5_sdfh_0 in bme_compact_metal, and on
 spare_apb_sdfh_0, spare_status_sdfh_1, spare_apb_sdfh_1, spare_status_sdfh_0 and spare_r1c5_sdfh_0 in
 bme_fast_metal (reports/spares_used.txt of each metal build). A mask list or pattern constraint of the
-test team must therefore name them by instance, not by the spare_ prefix; the unused spares sit in no
+test team must therefore name them by instance, not by the ``spare_`` prefix; the unused spares sit in no
 chain. status_hold[16] to status[16] crosses from core_clk to apb_clk like the other bits of the status
 holding word.
 

@@ -1,6 +1,125 @@
 BME releases
 ============
 
+Release 1.6
+-----------
+
+Release 1.6 signs off the chip's test on the tape-out line. bme_compact_spare, bme_fast_spare,
+bme_compact_metal and bme_fast_metal are now signed off in four modes: ``func`` and ``shift`` as before,
+``capture`` (stuck-at capture from the tester, both clocks at 10 ns, apb_clk 2 ns after core_clk) and
+``atspeed`` (launch-off-capture, core_clk at the grade's period with apb_clk held). No cell, wire or
+layout script changed: the twelve databases rebuilt in this checkout, the eight of 1.4 to DEFs equal byte
+for byte to those of bc19f82, and the four of the tape-out line to DEFs equal byte for byte to those that
+a worktree of 6c6ada4 builds (run record *Test modes*). At commit ee0e160 ``signoff run --release`` gave
+SIGNOFF PASS on all twelve databases. The eight databases of 1.4 stay signed off in func and shift only;
+the tape-out line supersedes them.
+
+The protocol (*BME design plan*, section Test modes; *BME integration notes*, section Test modes):
+
+- scan_mode is high from the first shift to the last unload. The tester's cycle is 10 ns; the resets and
+  scan_en change 40% into a cycle, after that cycle's pulses, every other input 40% of a cycle after its
+  clock's pulse, and outputs are strobed 40% before their clock's next pulse. The resets change in shift
+  cycles only.
+- Stuck-at capture: one cycle, core_clk at its start and apb_clk 2 ns later. At-speed capture: two
+  core_clk pulses at 833 or 769 ps from the chip's clock controller, apb_clk held from the last shift
+  pulse to the first unload pulse.
+- scan_en falls 40% into the last shift cycle and must settle within 6 ns at every scan flop and clock
+  gate; an own check measures it on sign-off's extraction.
+
+What changed:
+
+- constraints/capture.sdc and atspeed.sdc, with the shared parts in constraints/tester.sdc (also read by
+  shift.sdc, whose commands are unchanged) and capture_controls.sdc. capture has no exception between
+  the clocks; both modes bound the reset pins (6 ns in capture, the functional bounds at speed).
+- The four tape-out configurations gain the two modes with the SRAM hold check, and
+  signoff/bme_test_modes.toml gives the reset pins a crossing entry in each test mode and the scan ports
+  their functional budget at speed. The limits of both compact grades name the two modes.
+- scripts/scan_enable_settle.tcl (``make scan-enable-settle``) and scripts/test_mode_paths.tcl (``make
+  test-mode-paths``, a report) run in spare-checks and metal-checks, and the views of the four carry
+  bme_capture.sdc and bme_atspeed.sdc.
+- The review of the draft protocol found T1 to T5 (*BME design review*). The first trial, with both
+  clocks on one edge, missed hold by 123.8 ps at SS from the APB side's acknowledge to its synchronizer.
+
+.. list-table:: Test modes of the tape-out line (release runs at ee0e160; scan_en from the own check)
+   :header-rows: 1
+   :widths: 24 18 14 14 15 15
+
+   * - Target
+     - Limit
+     - bme_compact_spare
+     - bme_fast_spare
+     - bme_compact_metal
+     - bme_fast_metal
+   * - Sign-off, four modes
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - capture: setup at SS
+     - no negative slack
+     - +1538.7 ps
+     - +1567.2 ps
+     - +1538.7 ps
+     - +1540.2 ps
+   * - capture: hold at SS, FF
+     - no negative slack
+     - +27.2, +10.1 ps
+     - +23.1, +9.3 ps
+     - +27.2, +10.1 ps
+     - +23.1, +9.3 ps
+   * - capture: hold from apb_clk to core_clk at FF
+     - no negative slack
+     - +1919.0 ps
+     - +1908.4 ps
+     - +1918.2 ps
+     - +1907.2 ps
+   * - atspeed: setup at SS
+     - no negative slack
+     - +5.00 ps
+     - +2.64 ps
+     - +4.94 ps
+     - +1.90 ps
+   * - atspeed: hold at SS, FF
+     - no negative slack
+     - +27.2, +10.1 ps
+     - +23.1, +9.3 ps
+     - +27.2, +10.1 ps
+     - +23.1, +9.3 ps
+   * - atspeed: core_rst_n through the bypass to ref_ready at SS
+     - no negative slack
+     - +35.6 ps
+     - +32.5 ps
+     - +35.4 ps
+     - +32.5 ps
+   * - scan_en: latest arrival at SS (own check)
+     - within 6 ns
+     - 637.2 ps
+     - 566.3 ps
+     - 637.7 ps
+     - 566.1 ps
+
+Known weaknesses and what was not done:
+
+- core_clk's skew (the spread of its registers' clock arrivals) on sign-off's extraction is 34.4 to
+  34.5 ps at 1.2 GHz and 31.0 to 31.1 ps at 1.3 GHz at SS on every database of the compact outline (the
+  plan's skew table; clock report on the spare bases 34.5 and 31.1 ps), against the plan's target of
+  25 ps. It missed the target already in 1.3, whose notes gave 26.0 ps on placement wires. The skew that
+  counts is that of the timed pairs: the worst is a register against a clock gate near the root, about
+  150 ps apart, whose enable check sign-off times with the real arrivals and passes (the gates' enables
+  keep +76.4 and +50.7 ps at speed), and the pairs of registers are bounded by the spread above and
+  timed the same way. A next base spin would close it by balancing the
+  gated branches against the ungated leaves and building the tree to its target on sign-off's
+  extraction rather than on placement wires.
+- The at-speed constraints time the crossings and apb_clk as in ``func``, more than the protocol needs
+  with apb_clk held; a pattern that pulsed apb_clk at speed would not be covered.
+- scan_en is a constant in every sign-off mode, so its settling rests on an own check, not on sign-off.
+- constraints/tester.sdc repeats func.sdc's drivers, loads and derates, since func.sdc, which the layout
+  flow reads, stays as it was for the frozen databases.
+- The pattern generator must treat SRAM read data and the reset synchronizers' flops as unknown; no
+  pattern was generated.
+- Everything listed under 1.5 and earlier still stands.
+
 Release 1.5
 -----------
 
@@ -271,6 +390,8 @@ Weaknesses known in 1.3:
 - The drop of 1.42% leaves 0.08% of the block's 1.5% share, against 0.19% at 1.2 GHz.
 - The clock tree's skew at SS is 26.0 ps on placement wires (make clock-report), 1 ps over the plan's
   target of 25 ps; sign-off's clock and port skew checks pass (port registers within 7.2 ps of the mean).
+  On sign-off's extraction the same tree reads 31.1 ps, 6.1 ps over the target (clock report of 1.5 on
+  bme_fast_recovery; see release 1.6).
 - The plan's RTL fallbacks for the fit stages (a carry-save divider step, a carry-save rounding of b) were
   not worked out, since the grade closed without them.
 - Everything listed under 1.2 and 1.0 still stands.

@@ -26,6 +26,21 @@ DESIGN_JSON = $(1)/design.json
 else
 DESIGN_JSON =
 endif
+# Revision 3: revision 2's sources with eco/rev3.patch, laid out fresh from synthesis (VARIANT=compact or fast,
+# REVISION=3). Its build folders, flow settings and sign-off configurations add _rev3 to the grade's names.
+REVISION ?= 1
+BASE_RTL := $(sort $(wildcard rtl/*.sv))
+RTL := $(BASE_RTL)
+SIM_MODELS := $(wildcard rtl/sim/*.v)
+REV3_SRC := build/rev3
+ifeq ($(REVISION),3)
+DESIGN_NAME := $(DESIGN_NAME)_rev3
+export FLOW_VARIANT := $(VARIANT)_rev3
+VARIANT_FILES += flow/variant_$(VARIANT)_rev3.tcl
+RTL := $(addprefix $(REV3_SRC)/,$(BASE_RTL))
+SIM_MODELS := $(addprefix $(REV3_SRC)/,$(SIM_MODELS))
+DESIGN_JSON = $(1)/design.json
+endif
 export BUILD_DIR := build/$(DESIGN_NAME)
 export NETLIST := $(BUILD_DIR)/synth/bme.v
 # The leakage recovery ECO writes its database here
@@ -33,7 +48,6 @@ RECOVERY_DIR := build/$(DESIGN_NAME)_recovery
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_RECOVERY_CONFIG := signoff/$(DESIGN_NAME)_recovery.toml
 POWER_SOURCES := signoff/$(DESIGN_NAME)_sources.toml
-RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(VARIANT_FILES)
 LOGS := $(BUILD_DIR)/logs
 
@@ -181,7 +195,7 @@ signoff-recovery: $(RECOVERY_DIR)/final.gds $(POWER_SOURCES) $(call DESIGN_JSON,
 
 # Checks
 lint:
-	verilator --lint-only -Wall --top-module bme $(RTL) rtl/sim/*.v
+	verilator --lint-only -Wall --top-module bme $(RTL) $(SIM_MODELS)
 
 early: $(BUILD_DIR)/placed.def $(call DESIGN_JSON,$(BUILD_DIR))
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def
@@ -269,7 +283,7 @@ $(CHECKS_DIR)/cells/%_SL.v: $(CELL_MODEL_DIR)/%.v
 
 # Four-state reset check
 reset-x-rtl:
-	$(call own_check,reset_x_rtl,RESET-X,RESET-X,$(SIM_FOUR_STATE) reset_x_tb tests/reset_x_tb.sv $(RTL) rtl/sim/*.v +design=rtl)
+	$(call own_check,reset_x_rtl,RESET-X,RESET-X,$(SIM_FOUR_STATE) reset_x_tb tests/reset_x_tb.sv $(RTL) $(SIM_MODELS) +design=rtl)
 
 reset-x-netlist: $(NETLIST) $(VT_CELL_MODELS)
 	$(call own_check,reset_x_netlist,RESET-X,RESET-X,$(SIM_GATE_LEVEL) reset_x_tb tests/reset_x_tb.sv $(NETLIST) $(GATE_MODELS) +design=netlist)
@@ -459,13 +473,13 @@ ECO_SRC := build/rev2
 ECO_DIR := build/$(DESIGN_NAME)_eco
 ECO_FROM := $(RECOVERY_DIR)
 ECO_CONFIG := signoff/$(DESIGN_NAME)_eco.toml
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(BASE_RTL))
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_PERIOD_PS := $(or $(CORE_PERIOD_PS),833)
 
 .PHONY: eco-src eco-synth eco eco-gds signoff-eco eco-checks equiv-eco eco-bench
 eco-src: $(ECO_SRC)/patched
-$(ECO_SRC)/patched: eco/rev2.patch $(RTL) $(wildcard rtl/sim/*.v tb/*.sv model/*.sv)
+$(ECO_SRC)/patched: eco/rev2.patch $(BASE_RTL) $(wildcard rtl/sim/*.v tb/*.sv model/*.sv)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
@@ -728,3 +742,37 @@ signoff-metal-variant: signoff-metal metal-checks
 metal_image: $(METAL_DIR)/final.def scripts/placement_image.py
 	$(PYTHON_EXE) scripts/placement_image.py --def $< --platform $(PLATFORM_DIR) --spares \
 		--image doc/placement_$(DESIGN_NAME)_metal.png --title "$(DESIGN_NAME)_metal: revision 2 on spares"
+
+# Revision 3
+# eco/rev2.patch, eco/rev3.patch and eco/idle_bench.patch on a copy of the sources in build/rev3, which the
+# flow of REVISION=3 synthesizes and lays out from the start.
+.PHONY: rev3-src rev3-bench
+rev3-src: $(REV3_SRC)/patched
+$(REV3_SRC)/patched: eco/rev2.patch eco/rev3.patch eco/idle_bench.patch $(BASE_RTL) $(wildcard rtl/sim/*.v tb/*.sv model/*.sv)
+	rm -rf $(REV3_SRC)
+	mkdir -p $(REV3_SRC)
+	cp -r rtl tb model $(REV3_SRC)/
+	for patch in rev2 rev3 idle_bench; do patch -p1 -s -d $(REV3_SRC) < eco/$$patch.patch || exit 1; done
+	touch $@
+
+$(addprefix $(REV3_SRC)/,$(BASE_RTL) $(wildcard rtl/sim/*.v)): $(REV3_SRC)/patched
+	@test -f $@
+
+# design.json of the revision-3 sources at the grade's period, in each of its build folders
+ifeq ($(REVISION),3)
+$(NETLIST): $(REV3_SRC)/patched
+
+$(BUILD_DIR)/design.json $(RECOVERY_DIR)/design.json $(SPARE_DIR)/design.json: design.json $(REV3_SRC)/patched
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); clock = design["clocks"][0]; \
+		clock["period_ns"] = clock["target_ns"] = $(ECO_PERIOD_PS) / 1000; \
+		patched = lambda name: "$(REV3_SRC)/" + name if name.split("/")[0] in ("rtl", "tb", "model") else name; \
+		design["files"] = [patched(name) for name in design["files"]]; \
+		design["bench"]["files"] = [patched(name) for name in design["bench"]["files"]]; \
+		design["model"] = patched(design["model"]); \
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+endif
+
+# The revision-3 design and bench alone, as CI runs them
+rev3-bench: $(BUILD_DIR)/design.json
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/$(DESIGN_NAME)_bench

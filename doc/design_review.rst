@@ -741,3 +741,65 @@ covered by a run of the four tape-out databases (run record *Test modes*).
      - sign-off timing in capture (setup from the reset pins)
      - passed: the reset pins keep +1538.6 ps (core_rst_n) and +1639.2 ps (apb_rst_n) or more of the
        6 ns bound at SS
+
+Revision 3 SRAM clock gates
+---------------------------
+
+Before the RTL of revision 3 was written, the plan's sections *Memories*, *Clocks, resets and
+crossings*, *Scan and clock gating*, *Test modes*, *Power grid and IR drop* and *Spare cells*, with a
+draft of *Revision 3*, were reviewed against the requirements alone. The review found W1 to W3 serious
+and W4 and W5 minor. The rows give the state at the end of the first layout trial of each grade (run
+record *Revision 3 power*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 26 17 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - The draft had the tree treat each SRAM gate's clock pin as a leaf. The SRAM pin would then
+       arrive a gate delay (47 to 71 ps at SS for the gates that can drive it) after the mean register
+       arrival, outside the 25 ps window at all 34 pins, and the draft also said that the enable
+       reaches the gate a gate delay before the SRAM's clock, which only holds with the gate early.
+     - serious
+     - The SRAM pins stay the balanced sinks and the tree balances through the gates, as it already did
+       through the window gates. The plan says so.
+     - tree stage's SRAM window check at SS and FF (reports/cts_sram.rpt), sign-off slack and clocks
+     - passed at the tree stage of the first trial of both grades (largest offset +8.6 ps at SS);
+       sign-off not run
+   * - W2
+     - No gate cell was named, and ICGx1, the wrapper's cell, gives 385 ps of slew at SS on an SRAM
+       clock pin (27 fF) against the 60 ps target at TT.
+     - serious
+     - The tree builder puts a clock buffer (BUFx8 or BUFx12f) between every SRAM gate and its pin, so the
+       wrapper keeps ICGx1 for every gate.
+     - slew at the 34 SRAM clock pins on the first trial's global route; sign-off clocks and electrical
+     - passed on the first trial at 769 ps: 25.1 to 36.5 ps at SS; sign-off not run
+   * - W3
+     - The draft planned no recovery ECO, spare groups or sign-off configurations for revision 3, and the
+       crossing table kept the 16-bit status holding word.
+     - serious
+     - Closing, recovery and the spare base of each grade with configurations of their own, as the
+       section *Revision 3* now lists. The crossing entry names the register u_block_ctx.status_hold,
+       so all 17 bits of a fresh synthesis match it.
+     - sign-off of the six revision-3 databases
+     - open: the configurations and the recovery and spare runs are not made yet
+   * - W4
+     - The draft counted a window bank's writes on a quarter of the fill's beats, where a beat writes
+       four of the window's eight banks, so half. The error is 0.8 mW at 833 ps.
+     - minor
+     - Corrected in the plan, and the SRAM clock edges are counted on the workload instead.
+     - SRAM clock edge count on the workload (tests/sram_clock_pulses.sv)
+     - fixed: 334 write edges a bank in the power window, 2.9% of its cycles
+   * - W5
+     - The sections *Scan and clock gating* and *Test modes* still put the SRAM clocks behind the window
+       gates, which holds for revisions 1 and 2 only.
+     - minor
+     - Section *Revision 3* states what changes for the window gate and the SRAMs in every mode.
+     - reading of the plan
+     - fixed in the plan

@@ -1918,6 +1918,93 @@ times every path of both metal databases, and the metal script reports the new p
 extraction.
 
 
+Revision 3
+----------
+
+Revision 3 is the next tape-out base of both grades: revision 2's function, with the SRAM clock power
+that no access needs removed at its cause, and ID version 0x03. It is laid out fresh from synthesis in
+the compact outline, with the same floorplan, grid and pin scripts, so the chip's abstract does not
+move. Its sources are revision 2's with eco/rev3.patch applied on top, made by make in build/rev3. The
+frozen RTL and the scripts of every released database stay as they are.
+
+Why the SRAMs draw so much
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's two-port view charges 1.345 pJ on every rising and every falling edge of rclk and of wclk,
+whatever ren_in and wen_in are. A port that sees core_clk on every cycle therefore draws 2.69 pJ a
+cycle, 3.23 mW at 833 ps and 3.50 mW at 769 ps, and the 34 ports of the 17 SRAMs would draw 110 mW
+clocked without a break. In revision 2 every bank of a window hangs on the window's one gate, which is
+open for any read, the row register's load and any fill write, and the current-block SRAM sees core_clk
+on both ports on every cycle. A search read uses only the four banks of one row parity, and a fill beat
+writes four banks of one window, so most of those edges carry no access.
+
+The change
+~~~~~~~~~~
+
+* Each SRAM wrapper (bme_sram_128x64, bme_sram_64x64) gets two clock gates behind bme_clock_gate, one
+  for each port. rclk and wclk then pulse only on a cycle with an access.
+* The read port also leaves out a read of the word that it already holds. The wrapper keeps the address
+  of its last read (on the read clock) and a valid flag, which any write and the reset clear. A read of
+  the same address with the flag set takes no edge and ren_in stays low, and rdata_out keeps the word.
+  Consecutive search reads use the same bank address on about two of every three cycles, because the
+  read column moves by four samples a cycle and a bank holds eight, and every current-block word is
+  read on two cycles.
+* The window's own gate now clocks only the row register and its parity flop, and opens for a read and
+  the cycle after it (rd_en or rd_en_q). Fill writes no longer open it.
+* The current-block SRAM takes the same wrapper, so its read port pulses only while pass control
+  reads, and its write port only for a write cycle of the load.
+* ID reads 0x424D_03LL (LL the lane count).
+
+All enables are decoded from registers in one or two gates: a bank's read enable is the window's read
+enable (pass control's reading register) with the row parity of rd_y and the phase enable, and a bank's
+write enable is the fill's wr_en register with wr_slot[0]. They are the same signals that reach ren_in
+and wen_in in revision 2. The tree balances the SRAM pins through their gates, so a gate's clock pin
+sits early by the gate's own delay and the enable check has that much less than the SRAM's enable pin.
+
+Between reads the read port sees no edge, so rdata_out holds the word of the last read. The row register
+loads only in the cycle after a read (rd_en_q), and the lanes take current samples only while pass
+control reads, so nothing uses the held word.
+
+Clock tree
+~~~~~~~~~~
+
+The 34 new gates each drive one SRAM clock pin and, for a read gate, the seven flops of the last read
+address. The tree stage moves every gate to the centre of its sinks, so each SRAM gate sits at its
+macro's clock pin. The SRAM pins stay the balanced sinks, and the tree builder balances them through
+the gates and puts a clock buffer between each gate and its pin, since ICGx1 alone would give the pin
+about 385 ps of slew at SS. The SRAM clock pins must still arrive within 25 ps of the mean register
+arrival at SS and FF, and the window's gate keeps its row register.
+
+Test modes
+~~~~~~~~~~
+
+The gates' test enable is scan_en, as for every other gate, so both ports of every SRAM pulse on every
+shift cycle and the SRAMs take writes at the shifting addresses, as in revision 2. In capture and at
+speed the gates follow their functional enables from scan flops, and the enable checks are timed at
+10 ns and at the grade's period against the gates' own clock arrivals.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+A window bank would be read on half of its window's read cycles and written on half of the fill's
+beats for its window, and the current-block SRAM read on every read cycle and written on two cycles a
+beat. At 384 read cycles in 510 that gives about 26 mW for the 17 SRAMs at 833 ps and 28 mW at 769 ps,
+against 86.6 mW of Liberty power in revision 2. With repeated reads left out the read edges fall by
+more than half again. The edge counts on the workload are in the run record *Revision 3 power*.
+
+Databases
+~~~~~~~~~
+
+Each grade gets a closed database (bme_compact_rev3, bme_fast_rev3), the leakage recovery ECO on it
+(_rev3_recovery) and the spare base with the spare groups of revision 1 and their 8 ps guard
+(_rev3_spare), each with a sign-off configuration that includes the grade's locked limits. The spare
+bases are signed off in func, shift, capture and atspeed, and the other four in func and shift. In the
+sections *Scan and clock gating* and *Test modes*, what is said of the window gates clocking the SRAMs
+holds for revisions 1 and 2. In revision 3 the window gate clocks only the row register, and the SRAM
+ports have their own gates with the same test enable, so in shift every SRAM port still pulses on every
+cycle.
+
+
 Verification
 ------------
 

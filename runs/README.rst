@@ -567,6 +567,18 @@ records explain each run.
      - 80,251 / 81,969 / 80,251 / 81,969
      - 11,590 / 11,757 (sign-off cell area)
 
+   * - `rev3_power`_ trial 1, bme_compact_rev3 / bme_fast_rev3 (global route)
+     - 2026-12-24
+     - 774b2d5
+     - global route; compact fails its overflow check
+     - +11.4 / -6.2
+     - 0 / -17.6 ps
+     - +1.0 / +5.6
+     - 1 (M4) / 0
+     -
+     - 66,308 / 66,733 (synthesis)
+     -
+
 .. _place_first: place_first.rst
 .. _cts_sram_clocks: cts_sram_clocks.rst
 .. _grt_m6_capacity: grt_m6_capacity.rst
@@ -586,3 +598,4 @@ records explain each run.
 .. _rev2_eco: rev2_eco.rst
 .. _spare_metal: spare_metal.rst
 .. _test_modes: test_modes.rst
+.. _rev3_power: rev3_power.rst

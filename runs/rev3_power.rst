@@ -1,0 +1,92 @@
+Revision 3 power
+================
+
+Revision 3 removes the SRAM clock edges that carry no access. This record holds the measurement of
+revision 2 that it starts from, the edge counts of the change on the workload, and the first layout
+trial of each grade. The revision-3 databases are not closed yet, and no sign-off run was made on them.
+
+Revision 2, measured
+--------------------
+
+Sign-off's power check on the metal databases of 1.6, rebuilt on this checkout (``signoff run
+signoff/bme_<grade>_metal.toml --only power``), at TT on the workload (whole run of test=workload):
+
+=====================================  ==================  ==================
+Part                                   bme_compact_metal   bme_fast_metal
+=====================================  ==================  ==================
+Total                                  140.37 mW           151.59 mW
+SRAMs, Liberty power and 1.5 mW each   111.90 mW           120.68 mW
+Window 0, eight SRAMs                  40.64 mW            43.76 mW
+Window 1, eight SRAMs                  39.16 mW            42.16 mW
+Current-block SRAM                     6.59 mW             7.13 mW
+Clock tree                             5.92 mW             6.14 mW
+Sequential cells                       11.63 mW            12.66 mW
+Combinational cells                    10.93 mW            12.12 mW
+Leakage, included above                2.24 mW             2.27 mW
+=====================================  ==================  ==================
+
+The SRAM rows come from the check's power by instance (power/instances.tsv of each run) and include
+the 1.5 mW per macro of the limits. The kit's view charges 1.345 pJ on each edge of rclk and wclk, so
+each clocked cycle of a port costs 2.69 pJ, 3.23 mW at 833 ps. The idle power, and the split of the
+logic by unit, were not measured yet.
+
+SRAM clock edges on the workload
+--------------------------------
+
+tests/sram_clock_pulses.sv counts the rising edges at every SRAM clock pin in the RTL simulation of
+test=workload at 833 ps, between 1006 and 10547 ns (11,453 core_clk cycles, the bench's power window),
+as a second top beside the testbench in the simulator, on the sources of build/rev2 and build/rev3.
+
+============================================  ===========  ===========  ============  ==============
+Sources                                       Read edges   Write edges  Window bank   Current block
+                                                                        0 read/write  read/write
+============================================  ===========  ===========  ============  ==============
+Revision 2                                    157,813      157,813      9,326         11,453
+Each port gated on its enable                 77,047       6,261        4,415 / 334   8,831 / 701
+Each port gated, repeated reads left out      29,394       6,261        1,605 / 334   4,745 / 701
+============================================  ===========  ===========  ============  ==============
+
+At 2.69 pJ an edge pair over the window's 9.54 us, the SRAM clock power falls from 88.9 mW to 23.5 mW
+with the gates alone and to 10.0 mW with repeated reads left out (est., from the edge counts, before
+leakage, data pins and the 1.5 mW per macro). The bench passes on both sets of sources. A copy of the
+sources with the repeated-read compare cut to the two column-group bits fails the bench's directed run
+(res_data of row 4 block 0 differs from the model), so a read that wrongly keeps its word is seen.
+
+First layout trial
+------------------
+
+Both grades were synthesized from build/rev3 and laid out to global route with the grade's settings
+unchanged (make grt REVISION=3).
+
+===============================  ==================  ==================
+Figure                           bme_compact_rev3    bme_fast_rev3
+===============================  ==================  ==================
+Cells at synthesis               66,308              66,733
+Setup at global route (WNS)      +11.4 ps            -6.2 ps (TNS -17.6)
+Hold at global route             +1.0 ps             +5.6 ps
+Global route overflow            1 (M4)              0
+SRAM pins against register mean  within +8.6 ps      within the window
+===============================  ==================  ==================
+
+The compact build failed its global-route check with one track of overflow on M4 at (71.8, 52.4) um,
+in the band by column 6. Our congestion map puts the busiest tiles at x = 86.4 um (channel 4's east
+edge, 100 to 113%). The 1.3 GHz build routed without overflow, but its lanes' p and the fit's sp_sc
+registers miss by up to 6.2 ps at global route. Every SRAM clock pin has a clock buffer between its
+gate and the pin (25.1 to 36.5 ps of slew at SS on the 1.3 GHz trial).
+
+Skew
+----
+
+On the released bme_compact_recovery and sign-off's extraction, the clock report's 34.4 ps at SS is
+the latest maximum arrival (262.8 ps at u_window1's bank 2 rclk) against the earliest minimum arrival
+(227.9 ps at g_fit[0]'s registers). The same fit register has a maximum arrival of 245.3 ps, so about
+17 ps of the figure is the spread between minimum and maximum arrival at one pin behind a clock gate
+(9 ps at an ungated register), and the maximum arrivals of all core_clk registers span 243.7 to 260.2
+ps. A tree built to a smaller skew bound alone would therefore not bring the figure under 25 ps. This
+was read with an own script outside the repository and is not yet a committed check.
+
+Not done
+--------
+
+The recovery and spare bases of revision 3, their sign-off configurations and power goals, the idle
+measurement, the power by unit, and any change to the logic's own dynamic power are still open.

@@ -48,6 +48,12 @@ RECOVERY_DIR := build/$(DESIGN_NAME)_recovery
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_RECOVERY_CONFIG := signoff/$(DESIGN_NAME)_recovery.toml
 POWER_SOURCES := signoff/$(DESIGN_NAME)_sources.toml
+# Revision 3 keeps the grade's outline and grid, so its configurations take the grade's feed points, and
+# make writes those of its own layout into the build folder to compare.
+ifeq ($(REVISION),3)
+GRADE_SOURCES := signoff/bme_$(VARIANT)_sources.toml
+POWER_SOURCES := $(BUILD_DIR)/power_sources.toml
+endif
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(VARIANT_FILES)
 LOGS := $(BUILD_DIR)/logs
 
@@ -179,7 +185,9 @@ signoff:
 	for target in "signoff-variant VARIANT=base" "signoff-variant VARIANT=compact" "signoff-variant VARIANT=fast" \
 			"signoff-eco-variant VARIANT=compact" "signoff-eco-variant VARIANT=fast" \
 			"signoff-spare-variant VARIANT=compact" "signoff-spare-variant VARIANT=fast" \
-			"signoff-metal-variant VARIANT=compact" "signoff-metal-variant VARIANT=fast"; do \
+			"signoff-metal-variant VARIANT=compact" "signoff-metal-variant VARIANT=fast" \
+			"signoff-variant VARIANT=compact REVISION=3" "signoff-variant VARIANT=fast REVISION=3" \
+			"signoff-spare-variant VARIANT=compact REVISION=3" "signoff-spare-variant VARIANT=fast REVISION=3"; do \
 		$(MAKE) -k $$target || failed=1; \
 	done; test $$failed -eq 0
 
@@ -215,6 +223,8 @@ ci: lint
 	$(MAKE) ci-flow VARIANT=compact
 	$(MAKE) ci-flow VARIANT=fast
 	$(MAKE) eco-bench VARIANT=compact
+	$(MAKE) lint REVISION=3
+	$(MAKE) rev3-bench VARIANT=compact REVISION=3
 
 ci-flow:
 	$(MAKE) route
@@ -771,6 +781,17 @@ $(BUILD_DIR)/design.json $(RECOVERY_DIR)/design.json $(SPARE_DIR)/design.json: d
 		design["bench"]["files"] = [patched(name) for name in design["bench"]["files"]]; \
 		design["model"] = patched(design["model"]); \
 		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+endif
+
+# The feed points of the revision-3 layout against the grade's
+ifeq ($(REVISION),3)
+$(BUILD_DIR)/power_sources.same: $(POWER_SOURCES) $(GRADE_SOURCES)
+	grep -v '^#' $(POWER_SOURCES) > $@.layout
+	grep -v '^#' $(GRADE_SOURCES) > $@.grade
+	cmp -s $@.layout $@.grade || { echo "$(POWER_SOURCES) differs from $(GRADE_SOURCES)"; exit 1; }
+	touch $@
+
+signoff-closed signoff-recovery signoff-spare: $(BUILD_DIR)/power_sources.same
 endif
 
 # The revision-3 design and bench alone, as CI runs them

@@ -797,3 +797,19 @@ endif
 # The revision-3 design and bench alone, as CI runs them
 rev3-bench: $(BUILD_DIR)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/$(DESIGN_NAME)_bench
+
+# Clocks in an idle stretch of IDLE_NS after the workload: no SRAM clock edge and no edge behind a lane,
+# fit or window gate. IDLE_SRC names another patched source tree to judge.
+IDLE_NS ?= 2500
+IDLE_SRC ?= $(REV3_SRC)
+.PHONY: idle-clocks
+idle-clocks: $(IDLE_SRC)/patched tests/idle_clocks.sv
+	$(call own_check,idle_clocks,^(idle|IDLE-CLOCKS),IDLE-CLOCKS,$(SIM_FOUR_STATE) bme_tb --top idle_clocks $(addprefix $(IDLE_SRC)/,model/bme_model_pkg.sv tb/bme_tb_pkg.sv tb/bme_tb.sv $(BASE_RTL) $(wildcard rtl/sim/*.v)) tests/idle_clocks.sv +test=workload +idle_ns=$(IDLE_NS))
+
+# Revision 2 with the bench patch alone, the failing input of the idle check
+build/rev2_idle/patched: eco/rev2.patch eco/idle_bench.patch $(BASE_RTL) $(wildcard rtl/sim/*.v tb/*.sv model/*.sv)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb model $(@D)/
+	for patch in rev2 idle_bench; do patch -p1 -s -d $(@D) < eco/$$patch.patch || exit 1; done
+	touch $@

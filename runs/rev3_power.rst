@@ -52,6 +52,25 @@ leakage, data pins and the 1.5 mW per macro). The bench passes on both sets of s
 sources with the repeated-read compare cut to the two column-group bits fails the bench's directed run
 (res_data of row 4 block 0 differs from the model), so a read that wrongly keeps its word is seen.
 
+Idle clocks
+-----------
+
+``make idle-clocks`` runs test=workload with an idle stretch of 2.5 us after it (+idle_ns, eco/idle_bench.patch)
+and counts, from the start of the stretch, the edges at every SRAM clock pin and behind every lane, fit
+and window gate (tests/idle_clocks.sv). It fails unless all are zero.
+
+=================================  ===========  ================  ==========================
+Sources                            Idle cycles  SRAM clock edges  Edges behind lane, fit and
+                                                                  window gates
+=================================  ===========  ================  ==========================
+Revision 2 with the bench patch    3,001        6,002             0
+Revision 3                         3,001        0                 0
+=================================  ===========  ================  ==========================
+
+Revision 2 (build/rev2_idle, revision 2 with eco/idle_bench.patch only) fails the check: its current-block SRAM takes core_clk on both ports through the idle, 6.46
+mW at 833 ps by the Liberty figures (est.). Revision 3 passes. The idle power by part with the power
+analysis was not measured.
+
 First layout trial
 ------------------
 

@@ -579,6 +579,18 @@ records explain each run.
      - 66,308 / 66,733 (synthesis)
      -
 
+   * - `rev3_power`_ trial 2, bme_compact_rev3 / bme_fast_rev3 (detailed route, flow's extraction)
+     - 2026-12-24
+     - 7175472
+     - detailed route, 0 router violations; sign-off power 65.46 / 71.47 mW
+     - +19.1 / +10.3
+     - 0
+     - +8.5 / +8.1
+     - 0
+     - 0
+     -
+     -
+
 .. _place_first: place_first.rst
 .. _cts_sram_clocks: cts_sram_clocks.rst
 .. _grt_m6_capacity: grt_m6_capacity.rst

@@ -25,10 +25,37 @@ Combinational cells                    10.93 mW            12.12 mW
 Leakage, included above                2.24 mW             2.27 mW
 =====================================  ==================  ==================
 
-The SRAM rows come from the check's power by instance (power/instances.tsv of each run) and include
-the 1.5 mW per macro of the limits. The kit's view charges 1.345 pJ on each edge of rclk and wclk, so
+The rows of the windows and the current-block SRAM come from the check's power by instance
+(power/instances.tsv of each run) and hold the Liberty power alone. The row of all SRAMs adds the 1.5
+mW per macro of the limits (25.50 mW at 833 ps). The kit's view charges 1.345 pJ on each edge of rclk and wclk, so
 each clocked cycle of a port costs 2.69 pJ, 3.23 mW at 833 ps. The idle power, and the split of the
 logic by unit, were not measured yet.
+
+Revision 3, first routed databases
+----------------------------------
+
+The same check on the closed revision-3 databases of trial 2 (bme_compact_rev3 and bme_fast_rev3, routed at 7175472, ``signoff run
+signoff/bme_<grade>_rev3.toml --only power``):
+
+=====================================  ===============  ===============  ===============  ===============
+Part                                   compact, metal   compact, rev3    fast, metal      fast, rev3
+=====================================  ===============  ===============  ===============  ===============
+Total                                  140.37 mW        65.46 mW         151.59 mW        71.47 mW
+SRAMs, Liberty power and 1.5 mW each   111.90 mW        37.61 mW         120.68 mW        40.51 mW
+Window 0, Liberty power                40.64 mW         5.28 mW          43.76 mW         5.62 mW
+Window 1, Liberty power                39.16 mW         5.27 mW          42.16 mW         5.60 mW
+Current-block SRAM, Liberty power      6.59 mW          1.56 mW          7.13 mW          1.67 mW
+Clock tree                             5.92 mW          5.19 mW          6.14 mW          5.64 mW
+Sequential cells                       11.63 mW         11.69 mW         12.66 mW         12.74 mW
+Combinational cells                    10.93 mW         10.98 mW         12.12 mW         12.58 mW
+Leakage, included above                2.24 mW          2.30 mW          2.27 mW          2.36 mW
+=====================================  ===============  ===============  ===============  ===============
+
+Both closed databases lie well under the goals of 100.0 and 108.0 mW, which apply to the recovered and
+spare databases (not yet made). The SRAMs' Liberty power falls from 86.4 to 12.1 mW at 833 ps. The
+cells' own power barely moves, as expected: the new gates, address registers and compares add about
+0.6 mW of sequential and combinational power and the clock tree loses 0.7 mW with the window gates shut
+during fill writes. The logic's largest dynamic parts were not worked on.
 
 SRAM clock edges on the workload
 --------------------------------
@@ -107,5 +134,6 @@ was read with an own script outside the repository and is not yet a committed ch
 Not done
 --------
 
-The recovery and spare bases of revision 3, their sign-off configurations and power goals, the idle
-measurement, the power by unit, and any change to the logic's own dynamic power are still open.
+The recovery and spare bases of revision 3 and their sign-off runs, the idle power by part with the
+power analysis, the power of the logic by unit, any change to the logic's own dynamic power, and the
+skew are still open.

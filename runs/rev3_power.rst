@@ -120,6 +120,18 @@ edge, 100 to 113%). The 1.3 GHz build routed without overflow, but its lanes' p 
 registers miss by up to 6.2 ps at global route. Every SRAM clock pin has a clock buffer between its
 gate and the pin (25.1 to 36.5 ps of slew at SS on the 1.3 GHz trial).
 
+Leakage recovery, first try
+---------------------------
+
+``make spare VARIANT=fast REVISION=3`` took sign-off's extraction of bme_fast_rev3 and ran the recovery
+ECO (eco/recovery.tcl, unchanged). It started at RVT 50.20%, LVT 28.69%, SLVT 21.12% of 79,570 cells,
+setup +14.6 ps at SS and hold +8.7 ps at FF, so the mix of the limits already held before any swap.
+Four rounds kept 5,228 swaps (RVT 54.71%, SLVT 18.51%, setup +2.1 ps at SS). The summary of the fifth
+round then stopped the script with STA-3230 ("the object is too old") in its slack report, and no
+recovered database was written. The released databases never reached a fifth round. The script is read
+by the released flows and stays as it is, so a fix for revision 3 needs a script of its own or a
+rerun of their release runs, and neither was made.
+
 Skew
 ----
 

@@ -202,7 +202,7 @@ signoff-recovery: $(RECOVERY_DIR)/final.gds $(POWER_SOURCES) $(call DESIGN_JSON,
 		--out $(SIGNOFF_OUT)/$(DESIGN_NAME)_recovery $(SIGNOFF_FLAGS)
 
 # Checks
-lint:
+lint: $(RTL)
 	verilator --lint-only -Wall --top-module bme $(RTL) $(SIM_MODELS)
 
 early: $(BUILD_DIR)/placed.def $(call DESIGN_JSON,$(BUILD_DIR))

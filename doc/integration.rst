@@ -137,10 +137,11 @@ the shift mode), and no hold check applies to them.
 A chip driver weaker than these, or a larger load, needs the port timing checked again at the chip level.
 
 Every output is driven from a register, except that ref_ready, cur_ready, seed_ready, res_valid and
-apb_pready pass one gate that holds them low while their domain is in reset. Every input is registered
-before it meets other logic, apart from the APB port, whose response is decoded from apb_paddr and
-apb_pwdata in the setup phase. Sign-off holds the port registers to within 30 ps of the mean clock
-arrival. The closing run measured 7.9 ps.
+apb_pready pass one gate that holds them low while their domain is in reset. Every input except
+res_ready is registered before it meets other logic, apart from the APB port, whose response is decoded
+from apb_paddr and apb_pwdata in the setup phase. res_ready pops the result queue directly, within the
+result port's budget, so it has more than one flop load. Sign-off holds the port registers to within
+30 ps of the mean clock arrival. The closing run measured 7.9 ps.
 
 
 Clocks
@@ -229,14 +230,16 @@ structurally live in the functional path (crossings report of the whole sign-off
 When both resets are asserted together the block starts from its reset state. No port takes a transfer
 while the logic behind it is in reset, and beats taken before the domain enters reset are lost.
 
-After a core reset the input ports raise ready within two cycles. Each port then takes and drops beats
+After a core reset the input ports raise ready after the third or fourth rising edge of core_clk after
+core_rst_n rises. Each port then takes and drops beats
 until one that carries its row-start marker (ref_row_start, cur_row_start, or bit 34 of a block's first
 seed). A beat offered in the first cycle after the reset is therefore taken once ready rises, and kept
 only if it carries the marker. Results resume at the latest row among the three first markers, and the
 first result has res_row_start high. A seed sender that was in mid-block at the reset must send its
 next seed with bit 34 low.
 
-After an APB reset apb_pready rises in the second apb_clk cycle after the domain leaves reset. A transfer
+After an APB reset apb_pready rises after the third or fourth rising edge of apb_clk after apb_rst_n
+rises. A transfer
 whose setup phase falls in the reset gets one wait state, and one whose access phase meets it waits for
 apb_pready. Either completes as if it had started after the reset, so a write takes effect and a read
 returns the reset values.
@@ -566,9 +569,14 @@ firmware does it in this order:
 #. Stop core_clk, and apb_clk once the last APB transfer has completed.
 
 The wait in step 2 matters: a read in the first 250 ns after the stop can return a word from before the
-last beats arrived. If the senders stop in mid-row instead, reference strips that they sent ahead wait in
-the input queue for blocks that have not come, and IDLE stays 0. After an APB reset STATUS reads 0 (IDLE
-0, not yet known) until the core's next word arrives, within 250 ns.
+last beats arrived. If the senders stop in mid-row instead, reference strips sent beyond what the fill
+rule lets in wait in the input queue for blocks that have not come, and IDLE then stays 0. After an APB
+reset STATUS reads 0 (IDLE 0, not yet known) until the core's next word arrives, within 250 ns.
+
+With core_clk stopped and apb_clk running, the block serves APB reads and writes. STATUS keeps its
+last word, since no new word comes without core_clk edges (after an APB reset it reads 0 until core_clk
+runs again), and a write made then is in the next block's snapshot. The two clocks can restart in either
+order.
 
 While the clocks are stopped, the outputs hold what they showed at the last edge: ref_ready, cur_ready
 and seed_ready high, since the input queues are empty, res_valid low, and apb_pready high. No beat or

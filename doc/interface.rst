@@ -186,8 +186,9 @@ Port timing
 ~~~~~~~~~~~
 
 All outputs are driven from registers, apart from the gating of ready, res_valid and apb_pready by the
-synchronized reset. All inputs are registered before they meet other logic, except on the APB port,
-where the response is decoded straight from apb_paddr and apb_pwdata (see APB transfers). The budgets
+synchronized reset. Every input except res_ready is registered before it meets other logic, apart from
+the APB port, where the response is decoded straight from apb_paddr and apb_pwdata (see APB transfers).
+res_ready pops the result queue directly, within the result port's budget. The budgets
 below are the input delay on an interface's inputs and the same output delay on its outputs, counted
 from the mean clock arrival at the block's registers.
 
@@ -304,7 +305,8 @@ and stream alignment. When a stream is told to drop its row, the beats queued be
 dropped with the rest of the row. In normal traffic the markers only wait for each other. After a core
 reset each input port takes and drops beats until its marker. Results resume at the latest row among
 the first markers that the three ports take after the reset ends, and the first result after the reset
-has res_row_start high.
+has res_row_start high. Those first markers must belong to rows at most seven apart, since row ids are
+taken modulo 16; otherwise the behaviour is undefined until the next core reset.
 
 A stream that drops beats keeps its ready high while it does so. Blocks whose beats were dropped give
 no result.
@@ -325,7 +327,9 @@ Where requests meet
        ref_ready stays low while the fill waits. Results do not depend on when reference beats arrive.
    * - Ping-pong halves of the current block
      - The next block loads into the free half while the other is searched. cur_ready stays low while
-       both halves hold blocks that are not finished. The half being searched is never written, and
+       both halves hold blocks that are not finished. A block's half is released in turnaround cycle 17
+       of its last pass (*BME design plan*, section Pass turnaround), two cycles before its result
+       enters the result queue. The half being searched is never written, and
        results do not depend on when current beats arrive.
    * - Seeds against the two block contexts
      - Seeds of a new block can wait (seed_ready low) while both context entries are in use, while the
@@ -342,7 +346,8 @@ Where requests meet
    * - STATUS read while the count changes
      - The read returns the old or the new count, never a mix.
    * - Result back-pressure
-     - A result stays offered until it is taken. The block holds up to two results, and starts a block
+     - A result stays offered until it is taken. The block holds up to two results, offers the second
+       from the edge that takes the first, and starts a block
        only when a result slot is sure to be free at its end. With res_ready low the search stops
        between blocks and the input ports fill and lower ready. No result is lost, repeated or
        reordered, and the flow resumes when res_ready rises.
@@ -389,8 +394,8 @@ phase, straight from apb_psel, apb_pwrite, apb_paddr and apb_pwdata, and registe
 ends it. The 4 ns input budget leaves 6 ns of the apb_clk period for that decode. A transfer
 therefore completes in the first cycle of its access phase, with no wait state.
 
-While the APB domain is in reset apb_pready stays low, and it rises in the second apb_clk cycle
-after the domain leaves reset. A transfer whose setup phase falls inside the reset gets one wait
+While the APB domain is in reset apb_pready stays low, and it rises after the third or fourth rising
+edge of apb_clk after apb_rst_n rises. A transfer whose setup phase falls inside the reset gets one wait
 state, and a transfer whose access phase meets the reset waits until apb_pready rises. Either
 completes as if it had started after the reset. A write takes effect, and a read returns the
 registers' reset values.
@@ -432,7 +437,8 @@ enters reset are lost.
      - keep their values
      - return to their reset values
    * - ref_ready, cur_ready, seed_ready
-     - low in reset, then within two cycles high, dropping beats until each port's row-start marker
+     - low in reset, then high after the third or fourth rising edge of core_clk after core_rst_n
+       rises, dropping beats until each port's row-start marker
      - unchanged, but a block's first seed waits until the APB side answers
    * - res_valid
      - low in reset, and a result not yet taken is lost
@@ -490,10 +496,12 @@ holds work at an edge when any of the following is true there:
 * It has taken a current-block beat or a seed of a block whose result has not yet been taken on the
   result port, and has not dropped that beat. Beats are dropped after a core reset up to each port's
   first row-start marker, with a row that the row alignment drops (section Rows), and for seeds beyond the
-  first min(4, PASSES) of a block. A dropped beat counts until it leaves the port's queue.
+  first min(4, PASSES) of a block. A dropped beat counts until it leaves the port's queue, at most 16
+  cycles after it is taken or its row is dropped.
 * It has taken a reference beat that is not yet written into its window. A beat waits in the port's
   queue while the fill rule of *BME design plan* holds its strip back, or while its row-start marker waits
-  for the other streams. Every reference beat of a row is written before the search of the row's last
+  for the other streams. A beat that neither holds back is written at most 16 cycles after it is
+  taken. Every reference beat of a row is written before the search of the row's last
   block starts, so before that block's result is offered.
 * A result is offered on the result port or waits behind the one offered.
 

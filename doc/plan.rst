@@ -372,7 +372,11 @@ Cycle    Step
 
 The next pass reads in cycle 20, so the turnaround is exactly at the bound, and passes start 83 cycles
 apart (64 reads and 19 cycles without a read). The first pass of the next block follows the same loop,
-and a block that follows another without a stall takes 83 P cycles, 498 at P = 6. The workload run of
+and from P = 2 a block that follows another without a stall takes 83 P cycles, 498 at P = 6. At P = 1
+a block is shorter than the clock handshake, which carries a snapshot and a status word for every
+block, so a block now and then waits for its snapshot: results come 83 cycles apart, with every third
+or fourth interval 107 to 112 cycles at 833 ps and 115 to 128 at 769 ps (run record *Block interval
+and idle latency*). The workload run of
 the testbench measures the longest interval between consecutive results within a row, and it
 measured 498 cycles (bench_block_cycles).
 
@@ -384,7 +388,9 @@ loop would break the bound.
 
 A block starts in cycle 18 of the previous block's last pass, or at once when the search is idle,
 and only if its context is ready, the fill allows its first read (see Fill rule) and the result
-queue will have room when the block ends.
+queue will have room when the block ends. With the search idle and the block's seeds, current beats
+and snapshot already in, its result is offered 83 P + 5 cycles after the edge that takes the last beat
+of its strips, at every P (run record *Block interval and idle latency*).
 
 
 Streams, window ring and rows
@@ -442,8 +448,10 @@ because the fill stalls at each row start anyway.
 
 After a core reset each input unit first takes and drops beats, with ready high, until a beat that
 carries its marker, and then joins the alignment. The three streams thus meet again at the next
-row start whatever state the senders were in, and results resume at the latest row among the first
-markers that the three ports take after the reset ends. The seeder takes the first seed after the
+row start whatever state the senders were in, provided that their first markers belong to rows at most
+seven apart (row ids are modulo 16, so no rule orders rows eight or more apart; *BME interface*, section
+Rows), and results resume at the latest row among the first markers that the three ports take after
+the reset ends. The seeder takes the first seed after the
 reset as the first seed of a block, and it recognises a marker only on what it takes for a first
 seed. On any later seed of a block the row-start bit and the row id are ignored. If the sender was in
 mid-block, though, a later seed is taken for a first seed, and that is why *BME interface* asks for
@@ -1533,7 +1541,7 @@ A seed or current beat waits in its queue until it is used, and a reference beat
 so the queue counts and the port registers cover every beat on its way. The seeder pops a block's first
 seed only after the block's context entry has opened, and the current buffer counts a row as it pops
 it, so a block whose seeds have started holds an opened entry, and one whose current beats have started
-holds a row count or a half, until pass control releases it at turnaround cycle 16. turning then runs
+holds a row count or a half, until pass control releases it in turnaround cycle 17. turning then runs
 to cycle 18, res_push marks the cycle in which the result enters its queue, and the queue holds it until
 it is taken. IDLE is the inverse of busy.
 

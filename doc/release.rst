@@ -298,13 +298,14 @@ What changed:
 
 Known weaknesses and what was not done:
 
-- IDLE stays 0 while reference beats wait in the input queue, so senders that stop in mid-row keep the
-  clocks running; the clock-stop sequence stops them at the end of a row (review E5).
+- IDLE stays 0 while reference beats sent beyond what the fill rule lets in wait in the input queue, so
+  senders that stop in mid-row after such beats keep the clocks running; the clock-stop sequence stops
+  them at the end of a row (review E5).
 - The first block after IDLE changed can wait up to about 50 ns longer for its snapshot than in revision
   1 (review E4); the sustained block rate is unchanged.
 - The testbench cannot see when a dropped beat leaves its queue or when a reference beat is written. It
-  allows either IDLE value for 32 cycles after such a moment, an assumption of its own and not a figure
-  of the specification. In the runs no read depended on it.
+  allows either IDLE value for 32 cycles after such a moment; *BME interface* (section Work) bounds the
+  moment at 16 cycles after the beat is taken. In the runs no read depended on it.
 - A metal-only version of this change was not possible on these databases: they have no spare cells,
   and the timing step's flavour swaps change the implant layers (plan, section Revision 2). Release 1.5
   adds the spare bases for that.

@@ -17,8 +17,9 @@ else
 DESIGN_NAME := bme_$(VARIANT)
 VARIANT_FILES := flow/variant_$(VARIANT).tcl constraints/sram_hold.sdc
 endif
-# The grade's core period reaches synthesis, layout and the views through the environment, and the bench
-# through a copy of design.json in each build folder.
+# The grade's core period reaches synthesis, layout, the views and the own checks through the environment, and
+# the bench through a copy of design.json in each build folder. The grade's sign-off configurations set it in
+# their own modes, so that a run started without make reads it too.
 ifeq ($(VARIANT),fast)
 VARIANT_FILES += flow/variant_compact.tcl
 export CORE_PERIOD_PS := 769
@@ -358,7 +359,8 @@ test-mode-paths: $(PATHS_LAYOUT) $(if $(PATHS_SPEF_DIR),$(PATHS_SPEF_DIR)/SS.spe
 		PATHS_ARGS="-mode $$mode -corner $$corner -spef $(PATHS_SPEF_DIR)/$$corner.spef $(PATHS_LAYOUT)" \
 			$(call LAYOUT_AT,4) scripts/test_mode_paths.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		test $$(grep -c '^paths: ' $$log) -eq 5 || { echo "$$log: not five path lines"; exit 1; }; \
-		grep -h '^paths: ' $$log >> $(CHECKS_DIR)/test_mode_paths.txt; \
+		test $$(grep -c '^clocks: ' $$log) -eq 2 || { echo "$$log: not two clock lines"; exit 1; }; \
+		grep -h '^clocks: \|^paths: ' $$log >> $(CHECKS_DIR)/test_mode_paths.txt; \
 	done; done
 	@cat $(CHECKS_DIR)/test_mode_paths.txt
 

@@ -60,6 +60,12 @@ proc worst {label args} {
         $start [get_full_name [$path_end pin]]]
 }
 
+# The clocks as the mode's constraints give them, so that the record shows the period it was timed at
+foreach clock_name {core_clk apb_clk} {
+    puts [format "clocks: %s %s %s %s ps" $mode $corner $clock_name \
+        [sta::format_time [[sta::find_clock $clock_name] period] 0]]
+}
+
 set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
 
 worst core_clk_to_apb_clk -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -1,6 +1,6 @@
 # Setup at SS or hold at FF by path group, the worst paths and their clock skew: TIMING_DB (an .odb),
 # TIMING_SPEF (sign-off's extraction of a routed block, or empty for the global route's estimate),
-# TIMING_CORNER, TIMING_REPORT. The core period comes from CORE_PERIOD_PS.
+# TIMING_CORNER, TIMING_REPORT. The report names the core period of the constraints that it read.
 source flow/common.tcl
 
 set corner $::env(TIMING_CORNER)
@@ -87,7 +87,7 @@ foreach path_end [sta::find_timing_paths -path_delay [expr {$check eq "setup" ? 
 }
 
 puts $report [format "%s at %s, core_clk %s ps, by path group: endpoints within 30 ps, failing, worst and total" \
-    [string totitle $check] $corner $::env(CORE_PERIOD_PS)]
+    [string totitle $check] $corner [sta::format_time [[sta::find_clock core_clk] period] 0]]
 puts $report [format "%-28s %8s %8s %10s %10s" group "<30 ps" failing "worst ps" "TNS ps"]
 foreach group [lsort [dict keys $groups]] {
     lassign [dict get $groups $group] count total least near

@@ -49,6 +49,7 @@ workload = "test=workload"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "constraints/sram_hold.sdc"]
+vars = { CORE_PERIOD_PS = "769" }
 
 [[mode]]
 name = "shift"
@@ -61,6 +62,7 @@ sdc = ["constraints/capture.sdc", "constraints/sram_hold.sdc"]
 [[mode]]
 name = "atspeed"
 sdc = ["constraints/atspeed.sdc", "constraints/sram_hold.sdc"]
+vars = { CORE_PERIOD_PS = "769" }
 
 # Bit 16 of the status holding word is the spare that the metal ECO took for status_hold[16]
 # (build/bme_fast_metal/reports/spares_used.txt), so the shared entry, which names the register, misses it.

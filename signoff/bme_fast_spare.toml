@@ -41,6 +41,7 @@ workload = "test=workload"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "constraints/sram_hold.sdc"]
+vars = { CORE_PERIOD_PS = "769" }
 
 [[mode]]
 name = "shift"
@@ -53,3 +54,4 @@ sdc = ["constraints/capture.sdc", "constraints/sram_hold.sdc"]
 [[mode]]
 name = "atspeed"
 sdc = ["constraints/atspeed.sdc", "constraints/sram_hold.sdc"]
+vars = { CORE_PERIOD_PS = "769" }

@@ -1,6 +1,39 @@
 BME releases
 ============
 
+Release 1.6.1
+-------------
+
+Release 1.6.1 makes the 1.3 GHz tape-out databases' sign-off stand on their own configurations.
+signoff/bme_fast_spare.toml and signoff/bme_fast_metal.toml set ``CORE_PERIOD_PS = 769`` in the modes
+func and atspeed, as the grade's other configurations do; shift and capture run at the tester's 10 ns
+and read no core period. ``signoff run signoff/bme_fast_spare.toml --release`` and the same on
+bme_fast_metal.toml, started from the project root with CORE_PERIOD_PS unset, gave SIGNOFF PASS on both
+at commit fb95a73, core_clk at 769 ps in func and atspeed (run record *Period of the 1.3 GHz tape-out
+configurations*). No cell, wire, constraint or layout script changed: the databases rebuilt to the DEFs
+of 1.6 byte for byte, and the figures of the release 1.6 table below stand (setup at SS +2.64 and
++1.90 ps, hold +23.1 / +9.3 ps, record check 18 of 18). The other ten databases keep their release runs
+of 1.6.
+
+What changed:
+
+- The two configurations above. Their release runs of 1.6 read 769 ps only because make had exported
+  the variable.
+- scripts/timing_groups.tcl names in its title the core period of the constraints that it read, and
+  scripts/test_mode_paths.tcl prints both clocks' periods in each mode and corner, which ``make
+  test-mode-paths`` keeps in its report.
+- The interface, plan and integration notes correct and complete several statements: res_ready is the
+  one input that is not registered; ready and apb_pready rise after the third or fourth rising edge
+  after the reset input rises; the first markers after a core reset must belong to rows at most seven
+  apart; a dropped or free reference beat is done with within 16 cycles; the second held result's
+  timing, the current-buffer half's release in turnaround cycle 17, the block interval at P = 1, the
+  result latency with the search idle (83 P + 5 cycles) and APB access with core_clk stopped (run
+  record *Block interval and idle latency*). The design's behaviour did not change.
+
+Known weakness: the configurations of the 1.2 GHz databases take 833 ps from constraints/func.sdc's
+default, so a shell that exports CORE_PERIOD_PS would change their period; sign-off's power check,
+which compares the workload's period with func's, and its record check would then fail the run.
+
 Release 1.6
 -----------
 

@@ -591,6 +591,30 @@ records explain each run.
      -
      -
 
+   * - `fast_period`_ bme_fast_metal with the unmended configuration, from the project root
+     - 2026-12-24
+     - 0f852f4
+     - whole sign-off --release, SIGNOFF FAIL: core_clk at 833 ps in func and atspeed
+     - +52.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 81,969
+     - 11,757 (sign-off cell area)
+
+   * - `fast_period`_ release runs, bme_fast_spare / bme_fast_metal, from the project root
+     - 2026-12-24
+     - fb95a73
+     - whole sign-off --release, SIGNOFF PASS on both at 769 ps
+     - +2.64 / +1.90
+     - 0
+     - +9.3 / +9.3
+     - 0
+     - 0
+     - 81,969 / 81,969
+     - 11,757 (sign-off cell area)
+
 .. _place_first: place_first.rst
 .. _cts_sram_clocks: cts_sram_clocks.rst
 .. _grt_m6_capacity: grt_m6_capacity.rst
@@ -611,3 +635,4 @@ records explain each run.
 .. _spare_metal: spare_metal.rst
 .. _test_modes: test_modes.rst
 .. _rev3_power: rev3_power.rst
+.. _fast_period: fast_period.rst

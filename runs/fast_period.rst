@@ -76,3 +76,13 @@ side with the run above:
 The slacks are those of the release runs of 1.6 at ee0e160, which make had started with the variable
 set, and the record check holds every figure to the one recorded then (power 152.116 and 151.595 mW).
 Started at 23:30, the three runs ended at 00:28 (spare), 00:32 (unmended metal) and 00:36 (metal).
+
+The worst-path report by mode
+-----------------------------
+
+``make test-mode-paths VARIANT=fast`` on the routed spare and metal databases, with the release runs'
+extraction (PATHS_SPEF_DIR=build/signoff/bme_fast_spare/parasitics and the metal one), now prints the
+clocks that each session read. Both gave core_clk 769 ps in func and atspeed and 10000 ps in shift and
+capture, and apb_clk 10000 ps in all four modes, at SS and FF. The same target with the script of
+0f852f4, which prints no clock lines, failed as it should: ``test_mode_paths_func_SS.log: not two clock
+lines``.

@@ -374,11 +374,10 @@ The next pass reads in cycle 20, so the turnaround is exactly at the bound, and 
 apart (64 reads and 19 cycles without a read). The first pass of the next block follows the same loop,
 and from P = 2 a block that follows another without a stall takes 83 P cycles, 498 at P = 6. At P = 1
 a block is shorter than the clock handshake, which carries a snapshot and a status word for every
-block, so a block now and then waits for its snapshot: results come 83 cycles apart, with every third
-or fourth interval 107 to 112 cycles at 833 ps and 115 to 128 at 769 ps (run record *Block interval
-and idle latency*). The workload run of
-the testbench measures the longest interval between consecutive results within a row, and it
-measured 498 cycles (bench_block_cycles).
+block, so some blocks wait for their snapshot and results come 83 cycles or more apart. How much
+longer the other intervals are depends on the seeds, the clock ratio and register writes, and no
+figure is given for them. The workload run of the testbench measures the longest interval between
+consecutive results within a row, and it measured 498 cycles (bench_block_cycles).
 
 The loop used to have one cycle to spare, with the three gain products formed whole and u and b
 behind them in cycle 12. A placement that prefers RVT cells failed only in that stage, so the spare

@@ -38,8 +38,10 @@ Interval between results at P = 1 and 2
 
 Both runs ended with BENCH PASS (every result equal to the model's). At P = 1 a block takes 83 cycles
 (69 ns at 833 ps), less than the clock handshake spends on a block's snapshot and the status word that
-follows its result, so the next block now and then waits for its snapshot, and a longer interval
-follows after every three or four blocks. At P = 2 the handshake keeps up and blocks follow at 83 P.
+follows its result, so the next block now and then waits for its snapshot. On this row a longer
+interval came every fourth interval at 833 ps and every seventh at 769 ps. Only this row was run, so
+the pattern and the longer figures hold for it alone. At P = 2 the handshake keeps up and blocks follow
+at 83 P.
 
 Result latency with the search idle
 -----------------------------------
